@@ -1,6 +1,6 @@
-====================================
+=====================================
 Ifrane-NMC interface and register map
-====================================
+=====================================
 
 Ifrane-NMC is the BVH node memory of one ray-tracing cluster. It holds 1,024
 nodes of 64 bytes in four banks, answers node requests from 16 traversal units
@@ -214,7 +214,8 @@ edge of the die on which the pins are placed.
 ``nmc_bank`` is hardened once and placed four times as ``u_bank0`` to
 ``u_bank3``. Its ports are listed in the following table. Every signal that
 passes between a bank and the top is launched from a register and captured in
-a register.
+a register, except the broadcast, whose bank register drives the top's pins
+directly, and the static ``bank_id`` strap.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +336,13 @@ The bank of a node index ``n`` is given by two programmable 8-bit masks,
 ``mask0`` and ``mask1`` of the register ``HASH_MASK``. The local address in
 the bank is ``n[9:2]``.
 
-.. code-block:: none
+.. code-block:: text
 
    bank[1] = n[1] ^ parity(n[9:2] & mask1)
    bank[0] = n[0] ^ parity(n[9:2] & mask0)
 
-Both masks reset to zero, which gives ``bank = n[1:0]``. The masks may be
+Both masks are cleared by the power-up reset (section 9), which gives
+``bank = n[1:0]``. The masks may be
 changed only while the block is idle (no request, fill or spill in flight),
 and every node must then be filled again.
 
@@ -443,7 +445,8 @@ always available to the pick.
 
 A broadcast carries the node index, the mask of every unit that joined the
 entry, the corrected data and ``bc_error``. Each bank broadcasts at most one
-node per cycle, so the block delivers four nodes per cycle. On an
+node per cycle, so the block delivers four nodes per cycle while no fill is
+written. A fill takes its bank's read slot for one cycle. On an
 uncorrectable error, ``bc_error`` is 1 and ``bc_data`` holds the stored data
 bits uncorrected.
 

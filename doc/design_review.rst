@@ -1,0 +1,188 @@
+========================
+Ifrane-NMC design review
+========================
+
+Before design work started, the architecture of Ifrane-NMC (levels, clocks
+and modes, ports and budgets, pipeline, floorplan and power) was reviewed by
+engineers who had no part in writing it. They received only the
+requirements and the architecture. They worked concrete cases through it
+step by step (area and pin counts against the floorplan, timing budgets
+across the level boundary and the corners, the clock and power plans, and
+the design's own hazards), recomputed its budgets and reported only faults
+that they could show with a failing case. Rows DR1 to DR10 are the result.
+A second review of the same kind over the fixed architecture gave rows DR11
+to DR14. Every fix is part of the specification and the interface document.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR1
+     - With the free entries picked one cycle ahead and 32 credits per bank,
+       four lanes granted while 27 of the 32 entries are valid find only one
+       picked entry, and three requests are lost. Two units asking for one
+       new node in one cycle take two credits and get one back, so the bank
+       stops accepting lanes after 32 such cycles.
+     - high
+     - The top starts with ``PENDING_DEPTH - 4`` = 28 credits per bank. The
+       bank returns one credit for every lane that takes no new entry (a
+       join, or a lane that shares a new entry) and one for every retired
+       entry.
+     - protocol models (make model), credits
+     - open
+   * - DR2
+     - The fill bus of about 525 wires must run horizontally through the
+       north strip, because over the banks the top has only the vertical M7.
+       A 12 um strip gives 437 M4 and M6 tracks even at full use.
+     - high
+     - The north strip is about 22 um tall, derived from the M4 and M6
+       pitches at 75% use plus a row band. The south strip is sized the same
+       way, and the top grows to about 556 x 218 um.
+     - top global route and the floorplan check
+     - open
+   * - DR3
+     - With the hash, the grant and the lane multiplexer in one stage after
+       the port register, the path at SS holds 105 clock-to-Q, 235 hash,
+       about 400 grant, 155 multiplexer and 35 setup, 930 ps of cells, which
+       is over the period with uncertainty and OCV before any wire.
+     - high
+     - The hash sits before the port register, the grant is registered at
+       edge 1 and the lane multiplexer at edge 2, the bank's lane register
+       at edge 3 and the broadcast at edge 8, against the bound of 9. The
+       grant logic is placed at the middle of the south strip.
+     - placed timing of nmc_top at SS, latency
+     - open
+   * - DR4
+     - The ring writes ``HASH_MASK`` = 0x0035 once, and ``ring_rst_n`` is
+       then pulsed alone. The ring side's toggle returns to 0, the clk side
+       sees a change and loads mask 0, and node 0x006 is read from bank 2's
+       word for node 0x007 without an error flag. A pulse on ``rst_n`` alone
+       replays the last command, such as a BIST start, in the same way.
+     - high
+     - A reset of one domain alone clears no transfer and no held value. The
+       toggles, the held values and the hash masks are cleared only while
+       both resets are asserted together. The answering side follows the
+       other side's toggle while in reset (see DR11).
+     - reset_ring, reset_clk
+     - open
+   * - DR5
+     - A fill of node X is accepted at cycle 100 and written at 103. A
+       request for X accepted at 101 joins an entry whose read issued at 101
+       and gets the old line, while a request accepted 40 cycles before the
+       fill can get the new one.
+     - medium
+     - A fill closes every entry of its address whose read has issued, and a
+       later lane for that node allocates a new entry that is read after the
+       write. A request accepted after the fill sees the new line, and an
+       earlier one either line.
+     - protocol models (make model), fill_order
+     - open
+   * - DR6
+     - BIST is started in bank 2 under traffic. Lanes registered up to two
+       cycles later either allocate entries that are read after the March
+       test, returning all-zero nodes that are valid codewords without an
+       error flag, or are dropped together with their credits.
+     - medium
+     - BIST is started for the whole block by the top. The top closes every
+       port, waits for all credits and an empty fill and spill path, and
+       then raises ``bist_start``. Every node is filled again after BIST.
+     - mbist
+     - open
+   * - DR7
+     - Lockup latches clocked from the shift clock have no clock in func,
+       capture and mbist, so their outputs drive scan inputs that are not
+       constrained, and check_setup fails in the first CI placement.
+     - medium
+     - Each lockup latch is clocked from the output of its level's ``clk``
+       multiplexer, so it has a clock in every mode.
+     - check_setup in every mode (CI flow and signoff --early)
+     - open
+   * - DR8
+     - The fakeram Liberty gives about the same access energy for every
+       size, so a bank's SRAMs are analysed at about 14 mW instead of the
+       specification's 23 mW, and a drop computed as 0.60% is nearer 0.83%.
+       The drop limit was also divided between the levels without an
+       estimate of peak power.
+     - medium
+     - Each sign-off configuration adds ``power.macro_mw`` until every SRAM
+       reaches its specified power. Peak power is estimated at 150 to 200 mW
+       and the limit is divided as 2.0% for the top and 0.4% for a bank. The
+       20 um bump pads are modelled as source points on the M9 straps.
+     - signoff ir at each level and the shift-mode drop script
+     - open
+   * - DR9
+     - If the tree builder puts the bank and SRAM clock pins on a separate
+       macro tree, an SRAM can be clocked about 150 ps early and a bank's
+       flops about 85 ps late. A bank register at +110 ps against a top
+       register at -25 ps gives 135 ps of skew, and the broadcast budget
+       loses 85 to 110 ps.
+     - medium
+     - The top's clock has its own trunk. The bank clock pins hang on taps
+       that are earlier by the bank's insertion delay, and the SRAM clock
+       pins join the register tree.
+     - flat timing and skew script
+     - open
+   * - DR10
+     - A word with a stuck bit that is read every cycle gives one corrected
+       read per ``clk`` cycle. A counter that is sampled through a handshake
+       of 20 to 30 cycles and cleared later loses about 20 events per read.
+     - low
+     - The counters count at ``clk``, and a capture copies and clears both
+       in the same ``clk`` cycle.
+     - ecc
+     - open
+   * - DR11
+     - A ring reset arrives in the middle of a transfer to ``clk``. Both
+       toggles are 0, a counter capture sets the request to 1, and the clk
+       side copies, clears and acknowledges. The ring reset then makes the
+       request follow the acknowledge, which is not yet synchronized (0).
+       The clk side sees a new request and captures again, losing the
+       counts, and the pulse repeats every three ring cycles while the reset
+       lasts. A BIST start is replayed in the same way.
+     - high
+     - While the requesting ring side is in its own reset it holds its
+       toggle, and afterwards it stays pending until the acknowledge
+       matches. Only the answering clk side follows the other side's toggle
+       while in reset.
+     - reset_ring
+     - open
+   * - DR12
+     - A unit that sends two requests of its own for one node cannot tell
+       how many broadcasts will answer them. If the second joins the first
+       entry there is one broadcast, and if it arrives after the broadcast
+       there are two.
+     - medium
+     - A unit has at most one outstanding request per node index and merges
+       its own rays until the broadcast arrives. The testbench's traffic
+       generator asserts the rule, and the reference model follows it.
+     - merge, workload
+     - open
+   * - DR13
+     - BIST can start while an accepted request still waits in a port
+       register for its grant. Its credit is only taken at the grant, so the
+       drain condition of all credits home and no fill or spill in flight
+       already holds.
+     - high
+     - The drain condition also requires every request port register and
+       skid buffer to be empty and no grant to be made. It is checked in the
+       same cycle as the credits, after every ready is low.
+     - mbist
+     - open
+   * - DR14
+     - The ring has no ready, so a node leaving reset can start parsing in
+       the middle of a frame and take a data byte for a header, which could
+       write a hash mask or start BIST.
+     - medium
+     - Frames are separated by at least one idle cycle. After reset a node
+       drops every byte, and forwards none, until it has seen an idle cycle.
+       Such frames get no answer.
+     - reset_ring
+     - open

@@ -25,10 +25,10 @@ module nmc_march_check #(
   nmc_march_pattern #(
     .WIDTH (WIDTH)
   ) u_pattern (
-    .value   (check_value),
-    .checker (check_checker),
-    .addr    (check_addr),
-    .data    (expected)
+    .value        (check_value),
+    .checkerboard (check_checker),
+    .addr         (check_addr),
+    .data         (expected)
   );
 
   assign difference = rdata ^ expected;

@@ -5,7 +5,7 @@ module nmc_march_pattern #(
   parameter int WIDTH = 32
 ) (
   input  logic             value,
-  input  logic             checker,
+  input  logic             checkerboard,
   input  logic [7:0]       addr,
   output logic [WIDTH-1:0] data
 );
@@ -13,7 +13,7 @@ module nmc_march_pattern #(
   // Checkerboard alternates by column and by row
   always_comb begin
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      data[bit_index] = value ^ (checker & (bit_index[0] ^ addr[0]));
+      data[bit_index] = value ^ (checkerboard & (bit_index[0] ^ addr[0]));
     end
   end
 

@@ -631,6 +631,10 @@ The registers of bank ``k`` are listed in the following table.
      - RO
      - 15:0, uncorrectable reads at the last capture
 
+A write to ``CONTROL`` starts a transfer whatever its data, and raises
+``STATUS`` bit 0 until it completes. ``STATUS`` bits 3 and 8:4 read zero
+until BIST is done, and bit 3 is the OR of bits 8:4.
+
 ``ERR_INJECT`` bit 0 inverts data bit 0 and bit 1 inverts data bit 1 of word
 0 of every line that the bank writes while it is set. The value 3 gives an
 uncorrectable word.
@@ -683,10 +687,10 @@ table. Both clocks must run during a reset.
      - Clears the clk domain: pending tables, port registers, credits, spill pointers, ECC counters, BIST. Requests and spill commands in flight are dropped without an answer. Node data in the SRAMs and the hash masks are kept.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
-     - Clears the ring nodes. Register values that act in the clk domain are kept.
+     - Clears the ring nodes. Register values that act in the clk domain (``HASH_MASK``, ``ERR_INJECT``) and the captured ECC counts are kept.
    * - Both together
      - both asserted for 8 ``ring_clk`` cycles at once
-     - Also clears the transfer toggles, their held values and the hash masks. This is the power-up reset.
+     - Also clears the transfer toggles, their held values, the hash masks, ``ERR_INJECT`` and the captured counts. This is the power-up reset.
 
 No port accepts a transfer while the logic behind it is in reset or in BIST.
 Every ready output is low during reset and for the synchronizer's delay after

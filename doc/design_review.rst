@@ -32,7 +32,7 @@ The findings are listed in the following table.
        new node in one cycle take two credits and get one back, so the bank
        stops accepting lanes after 32 such cycles.
      - high
-     - The top starts with ``PENDING_DEPTH - 4`` = 28 credits per bank. The
+     - The top starts with ``PENDING_DEPTH - 4`` credits per bank (28 at the planned depth of 32, 44 at the chosen 48). The
        bank returns one credit for every lane that takes no new entry (a
        join, or a lane that shares a new entry) and one for every retired
        entry.

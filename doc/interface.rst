@@ -393,7 +393,7 @@ address one bank in a cycle, or when that bank has no credit.
 4.3 Pending table
 -----------------
 
-Each bank has ``PENDING_DEPTH`` = 32 entries. An entry holds the node index,
+Each bank has ``PENDING_DEPTH`` = 48 entries. An entry holds the node index,
 a 16-bit unit mask and a state, as in the following table.
 
 .. list-table::
@@ -432,12 +432,12 @@ Four free entries are picked one cycle ahead, so allocation is a select.
 4.4 Credits
 -----------
 
-The top holds ``PENDING_DEPTH - 4`` = 28 credits per bank, and sends a lane
+The top holds ``PENDING_DEPTH - 4`` = 44 credits per bank, and sends a lane
 only with a credit. The bank returns, on ``lane_credit``, one credit for every
 lane that takes no new entry (a join, or a lane that shares a new entry with a
 lower-numbered lane) and one for every entry that is retired by its broadcast.
 The sum of the top's credits, the lanes in flight, the credits in flight on
-``lane_credit`` and the valid entries is always 28, so four free entries are
+``lane_credit`` and the valid entries is always 44, so four free entries are
 always available to the pick.
 
 4.5 Broadcast
@@ -662,7 +662,7 @@ synchronizers and are stable while they are read.
 
 A write of 1 to the top's ``BIST_CTRL`` starts the BIST of the whole block.
 The top then closes every request, fill and spill port, waits until its port
-registers are empty, no grant is being made, it holds all 28 credits of every
+registers are empty, no grant is being made, it holds all 44 credits of every
 bank and no fill or spill command is in flight, and then raises
 ``bist_start`` to the four banks and starts its own engine. Each engine runs
 a March C- test with a solid and a checkerboard background on each of its

@@ -113,17 +113,19 @@ view are estimates until the placed timing replaces them.
 2.3 Pending table and credits
 -----------------------------
 
-``PENDING_DEPTH`` is 32. A depth from 16 to 48 is accepted after trial
+``PENDING_DEPTH`` is 48. The plan was 32, with 16 to 48 accepted after trial
 synthesis, because the depth moves the bank's size more than any other
-parameter and the compare at edge 4 grows with it. The entry states, the
+parameter and the compare at edge 4 grows with it. The trial synthesis gave
+about 20,400 cells per bank at 32, 22,200 at 40 and 24,400 at 48, and 48
+comes nearest the estimate of 24,000 cells. The entry states, the
 join rules and the credit rules are given in sections 4.3 and 4.4 of the
 interface document.
 
 The four free entries for the next cycle are picked one cycle ahead, so
 allocation is a select and not a search. Those four entries are held by the
 pick and cannot be promised to the top, so the top starts with
-``PENDING_DEPTH - 4`` = 28 credits per bank. With 32 credits, four lanes
-granted while 27 entries are valid would find only one picked entry. A lane
+``PENDING_DEPTH - 4`` = 44 credits per bank. With 48 credits, four lanes
+granted while 43 entries are valid would find only one picked entry. A lane
 that joins an entry, or shares a new entry with a lower-numbered lane,
 returns its credit at once, so several units asking for one node do not
 drain the credits.
@@ -131,9 +133,10 @@ drain the credits.
 A credit taken at the grant (edge 1) for a lane that joins is registered on
 ``lane_credit`` at edge 4 and is back in the top's counter about two cycles
 later, so a loop of about five cycles (an estimate) needs about 20 credits
-to keep four lanes busy. The remaining eight credits cover entries that wait
-for their read. At a depth of 16 (12 credits) a bank accepts fewer than four
-lanes per cycle under joins, while one broadcast per cycle is still reached.
+to keep four lanes busy. The remaining 24 credits cover entries that wait
+for their read. At a depth of 16 (12 credits) a bank would accept fewer than
+four lanes per cycle under joins, while one broadcast per cycle is still
+reached.
 
 The pending table, the credits and the fill order are model-checked by the
 protocol models (``make model``) at the smallest size at which requests
@@ -345,7 +348,7 @@ The start sequence is:
 
 #. The top closes every request, fill and spill port (every ready low).
 #. In one cycle, after every ready is low, the top checks that every request
-   port register and skid buffer is empty, no grant is being made, all 28
+   port register and skid buffer is empty, no grant is being made, all 44
    credits of every bank are home and no fill or spill command is in flight.
    It waits until this holds.
 #. The top raises ``bist_start`` to the four banks for one cycle and starts

@@ -16,7 +16,7 @@ package nmc_pkg;
   localparam int WORDS          = LINE_BITS / WORD_BITS;
 
   // Pending table and credits
-  localparam int PENDING_DEPTH  = 32;
+  localparam int PENDING_DEPTH  = 48;
   localparam int CREDITS        = PENDING_DEPTH - LANES;
   localparam int CREDIT_BITS    = $clog2(CREDITS + 1);
 

@@ -467,6 +467,12 @@ one 512-bit bus to the four banks. A bank encodes it into eight 72-bit
 SEC-DED words and writes it with priority over reads, so one line is accepted
 every cycle. ``fill_ready`` is low during reset and BIST.
 
+A fill is written three edges after its port transfer: the fill register
+at edge 1, the bank's fill register at edge 2 and the SRAM input register at
+edge 3. A fill takes its bank's SRAM in that cycle whatever its address, so
+while fills for one bank arrive every cycle the reads of that bank wait. The
+latency bound of section 4.2 applies with no fill for the bank in flight.
+
 The fill and the request pipeline meet at the SRAM input register. The
 outcome of each order is given in the following table.
 

@@ -1,0 +1,77 @@
+# =============================================================================
+# checks.mk : floorplan and scan target checks of the placed levels
+# =============================================================================
+
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+FLOORPLAN_CASES := tests/cases/floorplan
+
+BANK_DEF        ?= $(BUILD)/nmc_bank/5_place_detail.def
+TOP_DEF         ?= $(BUILD)/nmc_top/5_place_detail.def
+BANK_LEF        ?= $(firstword $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef) \
+                   $(BUILD)/nmc_top/nmc_bank.provisional.lef)
+FLOORPLAN_ITEMS ?=
+
+# $(call floorplan_check,LEVEL,DEF,LEFS,ITEMS,LOG)
+define floorplan_check
+	@mkdir -p $(dir $(5))
+	@FLOOR_LEVEL=$(1) FLOOR_DEF=$(2) FLOOR_LEFS="$(3)" FLOOR_ITEMS="$(4)" \
+	    openroad -no_init -no_splash -exit $(FLOORPLAN_CHECK) > $(5) 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|floorplan check)' $(5) || tail -5 $(5); exit $$status
+endef
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+# A missing DEF is reported by the script as a failure, so it is no prerequisite
+.PHONY: check-floorplan-nmc_bank check-floorplan-nmc_top
+check-floorplan-nmc_bank:
+	$(call floorplan_check,nmc_bank,$(BANK_DEF),,$(FLOORPLAN_ITEMS),$(BUILD)/checks/floorplan_nmc_bank.log)
+
+check-floorplan-nmc_top:
+	$(call floorplan_check,nmc_top,$(TOP_DEF),$(BANK_LEF),$(FLOORPLAN_ITEMS),$(BUILD)/checks/floorplan_nmc_top.log)
+
+# -----------------------------------------------------------------------------
+# Self-test
+# -----------------------------------------------------------------------------
+
+# A case passes when the script fails with the listed item and message, or
+# passes outright where the outcome is PASS.
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)/checks/selftest
+	@wrong=0; total=0; \
+	while read -r name level items outcome message; do \
+	    case "$$name" in ''|'#'*) continue ;; esac; \
+	    total=$$((total + 1)); \
+	    log=$(BUILD)/checks/selftest/$$name.$$outcome.log; \
+	    lefs=; [ $$level = nmc_top ] && lefs=$(FLOORPLAN_CASES)/nmc_bank_stub.lef; \
+	    [ $$items = all ] && items=; \
+	    FLOOR_LEVEL=$$level FLOOR_DEF=$(FLOORPLAN_CASES)/$$name.def FLOOR_LEFS="$$lefs" \
+	        FLOOR_ITEMS="$$(echo $$items | tr , ' ')" \
+	        openroad -no_init -no_splash -exit $(FLOORPLAN_CHECK) > $$log 2>&1; status=$$?; \
+	    if [ $$outcome = PASS ]; then \
+	        if [ $$status -eq 0 ]; then result=ok; else result=WRONG; fi; \
+	        line=$$(grep '^floorplan check' $$log); \
+	    else \
+	        line=$$(grep -E "^FAIL +$$outcome +.*$$message" $$log | head -1); \
+	        if [ $$status -ne 0 ] && [ -n "$$line" ]; then result=ok; else result=WRONG; fi; \
+	        [ -n "$$line" ] || line=$$(grep -E '^(FAIL|floorplan check)' $$log | head -3); \
+	    fi; \
+	    [ $$result = ok ] || wrong=$$((wrong + 1)); \
+	    printf '%-5s %-22s %-11s %s\n' $$result $$name $$outcome "$$line"; \
+	done < $(FLOORPLAN_CASES)/cases.txt; \
+	echo "floorplan self-test: $$total cases, $$wrong wrong"; \
+	[ $$wrong -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+# Every item of each level runs on the placed, stitched DEF
+.PHONY: ci-floorplan
+ci-floorplan: check-floorplan-selftest
+	$(MAKE) --no-print-directory check-floorplan-nmc_bank \
+	    FLOORPLAN_ITEMS="utilization aspect macros pins layers chains"
+	$(MAKE) --no-print-directory check-floorplan-nmc_top \
+	    FLOORPLAN_ITEMS="utilization macros channels keepout pins layers chains"

@@ -1,0 +1,133 @@
+# =============================================================================
+# bank_not_stitched.def : bank with scan inputs left open
+# =============================================================================
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN nmc_bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 104976 174150 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 FS DO 1944 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 173880 N DO 1944 BY 1 STEP 54 0 ;
+COMPONENTS 31 ;
+    - u_data0 fakeram_256x128 + FIXED ( 0 0 ) FN ;
+    - u_data1 fakeram_256x128 + FIXED ( 0 84000 ) FN ;
+    - u_data2 fakeram_256x128 + FIXED ( 88256 0 ) N ;
+    - u_data3 fakeram_256x128 + FIXED ( 88256 84000 ) N ;
+    - u_check fakeram_256x64 + FIXED ( 44118 122160 ) N ;
+    - u_tap0 TAPCELL_ASAP7_75t_R + PLACED ( 18738 0 ) N ;
+    - u_scan_buffer BUFx2_ASAP7_75t_R + PLACED ( 80000 20250 ) N ;
+    - u_flop0_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 20250 ) N ;
+    - u_flop0_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 20250 ) N ;
+    - u_lockup0 DLLx1_ASAP7_75t_R + PLACED ( 30000 20250 ) N ;
+    - u_flop1_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 22950 ) N ;
+    - u_flop1_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 22950 ) N ;
+    - u_lockup1 DLLx1_ASAP7_75t_R + PLACED ( 30000 22950 ) N ;
+    - u_flop2_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 25650 ) N ;
+    - u_flop2_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 25650 ) N ;
+    - u_lockup2 DLLx1_ASAP7_75t_R + PLACED ( 30000 25650 ) N ;
+    - u_flop3_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 28350 ) N ;
+    - u_flop3_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 28350 ) N ;
+    - u_lockup3 DLLx1_ASAP7_75t_R + PLACED ( 30000 28350 ) N ;
+    - u_flop4_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 31050 ) N ;
+    - u_flop4_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 31050 ) N ;
+    - u_lockup4 DLLx1_ASAP7_75t_R + PLACED ( 30000 31050 ) N ;
+    - u_flop5_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 33750 ) N ;
+    - u_flop5_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 33750 ) N ;
+    - u_lockup5 DLLx1_ASAP7_75t_R + PLACED ( 30000 33750 ) N ;
+    - u_flop6_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 36450 ) N ;
+    - u_flop6_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 36450 ) N ;
+    - u_lockup6 DLLx1_ASAP7_75t_R + PLACED ( 30000 36450 ) N ;
+    - u_flop7_0 SDFHx1_ASAP7_75t_R + PLACED ( 60000 39150 ) N ;
+    - u_flop7_1 SDFHx1_ASAP7_75t_R + PLACED ( 54000 39150 ) N ;
+    - u_lockup7 DLLx1_ASAP7_75t_R + PLACED ( 30000 39150 ) N ;
+END COMPONENTS
+PINS 20 ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 40000 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 169000 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 41000 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 169400 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 42000 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 169800 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 43000 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 170200 ) N ;
+    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 44000 ) N ;
+    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 170600 ) N ;
+    - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 45000 ) N ;
+    - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 171000 ) N ;
+    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 46000 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 171400 ) N ;
+    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 47000 ) N ;
+    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 171800 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 50004 42 ) N ;
+    - fill_data[0] + NET fill_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 50004 174108 ) N ;
+    - ring_out_valid + NET ring_out_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 160000 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 104934 60000 ) N ;
+END PINS
+NETS 1 ;
+    - clk ( PIN clk ) ( u_flop0_0 CLK ) ( u_flop0_1 CLK ) ( u_lockup0 CLK ) ( u_flop1_0 CLK ) ( u_flop1_1 CLK ) ( u_lockup1 CLK ) ( u_flop2_0 CLK ) ( u_flop2_1 CLK ) ( u_lockup2 CLK ) ( u_flop3_0 CLK ) ( u_flop3_1 CLK ) ( u_lockup3 CLK ) ( u_flop4_0 CLK ) ( u_flop4_1 CLK ) ( u_lockup4 CLK ) ( u_flop5_0 CLK ) ( u_flop5_1 CLK ) ( u_lockup5 CLK ) ( u_flop6_0 CLK ) ( u_flop6_1 CLK ) ( u_lockup6 CLK ) ( u_flop7_0 CLK ) ( u_flop7_1 CLK ) ( u_lockup7 CLK ) + USE CLOCK
+      + ROUTED M5 ( 50004 0 ) ( 50004 20000 ) VIA45
+      NEW M4 ( 50004 20000 ) ( 60000 20000 ) ;
+END NETS
+END DESIGN

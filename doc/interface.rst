@@ -387,7 +387,7 @@ broadcast at edge 8.
      - Correction, mask read and broadcast register
 
 ``req_ready`` of a unit is low while its skid buffer is full. A unit's
-requests are granted in order. A unit is stalled when more than four units
+requests are granted in order, at most one per cycle. A unit is stalled when more than four units
 address one bank in a cycle, or when that bank has no credit.
 
 4.3 Pending table
@@ -474,7 +474,9 @@ while fills for one bank arrive every cycle the reads of that bank wait. The
 latency bound of section 4.2 applies with no fill for the bank in flight.
 
 The fill and the request pipeline meet at the SRAM input register. The
-outcome of each order is given in the following table.
+outcome of each order is given in the following table, for banks out of
+reset and BIST. A fill held in its port register while a bank is not ready
+can be overtaken by a later request.
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +602,11 @@ The top's registers are listed in the following table.
      - RO
      - 0 transfer pending, 1 BIST busy, 2 BIST done, 3 BIST failed, 7:4 failing spill SRAMs
 
+A write to ``BIST_CTRL`` also sends the ring copy of ``HASH_MASK`` again. A
+write of 0 has no other effect, and a start while ``STATUS`` bit 1 is set is
+ignored. ``STATUS`` bits 3 and 7:4 cover the top's spill SRAMs and are valid
+while bit 2 is set. Each bank's result is read from its own node.
+
 7.3 Bank registers (node k+1)
 -----------------------------
 
@@ -660,7 +667,9 @@ value, changes its request toggle, and the clk side takes the value when the
 synchronized toggle differs from its acknowledge, then answers with its own
 toggle. ``STATUS`` bit 0 is high from the write until the acknowledge has
 returned, about four ``ring_clk`` cycles. A write to any of these registers
-while bit 0 is high is ignored. The BIST and capture results return through
+while bit 0 is high is ignored. A read of ``HASH_MASK`` or ``ERR_INJECT``
+returns the ring side's copy, which differs from the clk side's working copy
+only when a reset of the clk domain alone has dropped the transfer. The BIST and capture results return through
 synchronizers and are stable while they are read.
 
 8 Memory BIST
@@ -699,8 +708,8 @@ table. Both clocks must run during a reset.
      - Also clears the transfer toggles, their held values, the hash masks, ``ERR_INJECT`` and the captured counts. This is the power-up reset.
 
 No port accepts a transfer while the logic behind it is in reset or in BIST.
-Every ready output is low during reset and for the synchronizer's delay after
-it.
+Every ready output is low during reset and for at least six ``clk`` cycles
+after ``rst_n`` rises, so that every level is out of reset first.
 
 A reset of one domain alone clears neither a transfer between the domains nor
 the value it carries. While the ring side is in reset it keeps its request

@@ -59,8 +59,10 @@ module nmc_cdc_command #(
     acknowledge_seen <= acknowledge_ring;
   end
 
+  // The answer is taken during a ring reset alone too, because the clk side
+  // has already acted on the transfer, for example cleared its counters.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_por_n) begin
       answer_valid <= 1'b0;
     end else begin
       answer_valid <= acknowledge_ring ^ acknowledge_seen;
@@ -72,7 +74,7 @@ module nmc_cdc_command #(
   always_ff @(posedge ring_clk) begin
     if (!ring_por_n) begin
       answer_data <= '0;
-    end else if (ring_rst_n && (acknowledge_ring ^ acknowledge_seen)) begin
+    end else if (acknowledge_ring ^ acknowledge_seen) begin
       answer_data <= held_answer;
     end
   end

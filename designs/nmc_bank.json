@@ -1,0 +1,116 @@
+{
+  "top": "nmc_bank",
+  "files": [
+    "rtl/common/nmc_pkg.sv",
+    "rtl/common/nmc_ecc_pkg.sv",
+    "rtl/common/nmc_cdc_command.sv",
+    "rtl/common/nmc_clock_gate.sv",
+    "rtl/common/nmc_clock_mux.sv",
+    "rtl/common/nmc_ecc_correct.sv",
+    "rtl/common/nmc_ecc_encode.sv",
+    "rtl/common/nmc_ecc_syndrome.sv",
+    "rtl/common/nmc_lockup_latch.sv",
+    "rtl/common/nmc_march.sv",
+    "rtl/common/nmc_march_check.sv",
+    "rtl/common/nmc_march_pattern.sv",
+    "rtl/common/nmc_reset_sync.sv",
+    "rtl/common/nmc_resets.sv",
+    "rtl/common/nmc_ring_node.sv",
+    "rtl/common/nmc_sram_256x128.sv",
+    "rtl/common/nmc_sram_256x64.sv",
+    "rtl/common/nmc_sync.sv",
+    "rtl/bank/nmc_bank.sv",
+    "rtl/bank/nmc_bank_array.sv",
+    "rtl/bank/nmc_bank_bist.sv",
+    "rtl/bank/nmc_bank_correct.sv",
+    "rtl/bank/nmc_bank_fill.sv",
+    "rtl/bank/nmc_bank_registers.sv",
+    "rtl/bank/nmc_bank_table.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "shift_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nmc_tb",
+    "files": [
+      "rtl/top/nmc_top.sv",
+      "rtl/top/nmc_top_arbiter.sv",
+      "rtl/top/nmc_top_bist.sv",
+      "rtl/top/nmc_top_fill.sv",
+      "rtl/top/nmc_top_hash.sv",
+      "rtl/top/nmc_top_request.sv",
+      "rtl/top/nmc_top_ring.sv",
+      "rtl/top/nmc_top_skid.sv",
+      "rtl/top/nmc_top_spill.sv",
+      "tb/nmc_ref_model.sv",
+      "tb/nmc_ring_agent.sv",
+      "tb/nmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=fill_rate",
+      "+test=latency",
+      "+test=merge",
+      "+test=credits",
+      "+test=fill_order",
+      "+test=spill",
+      "+test=ecc",
+      "+test=ring",
+      "+test=mbist",
+      "+test=reset_clk",
+      "+test=reset_ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/nmc_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nmc_bank/setup.tcl",
+    "sdc": [
+      "constraints/nmc_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_nodes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,75 @@
+# =============================================================================
+# sim.inc.mk : Poppy and Verilator runs of the testbench
+# =============================================================================
+
+BENCH_TESTS   := workload fill_rate latency merge credits fill_order spill ecc \
+                 ring mbist reset_clk reset_ring
+BENCH_DIR     := $(BUILD)/bench
+BENCH_SEED    ?= 1
+BENCH_PERIOD  := +period_ns=1
+BENCH_JOBS    ?= 4
+VERILATOR     ?= verilator
+
+bench_sources := tb/files.f tb/rtl.f $(wildcard tb/*.sv rtl/*/*.sv model/sram/*.v)
+
+# $(call bench_summary,DIR) prints one line per run and fails on any run
+# whose log does not end in BENCH PASS.
+define bench_summary
+	@failed=0; for t in $(BENCH_TESTS); do \
+	    log=$(1)/$$t.log; \
+	    if [ -f $$log ] && grep -q '^BENCH PASS$$' $$log; then \
+	        echo "$$t: pass $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	    else \
+	        echo "$$t: FAIL"; grep -m5 '^ERROR' $$log 2>/dev/null | sed 's/^/    /'; failed=1; \
+	    fi; \
+	done; exit $$failed
+endef
+
+.PHONY: bench bench-verilator xcheck
+
+# -----------------------------------------------------------------------------
+# Poppy, four states, one compile and run per test
+# -----------------------------------------------------------------------------
+
+bench: $(BENCH_TESTS:%=$(BENCH_DIR)/poppy/%.run)
+	$(call bench_summary,$(BENCH_DIR)/poppy)
+
+$(BENCH_DIR)/poppy/%.run: FORCE
+	@mkdir -p $(@D)
+	-$(SIM) sim -f tb/files.f --top nmc_tb --seed $(BENCH_SEED) --threads 1 --build-threads 1 \
+	    +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(@D)/$*.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Verilator, as the sign-off runs the bench
+# -----------------------------------------------------------------------------
+
+$(BENCH_DIR)/verilator/obj/nmc_tb: $(bench_sources)
+	@mkdir -p $(BENCH_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top nmc_tb \
+	    -Mdir $(@D) -o nmc_tb -f tb/files.f > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m20 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_DIR)/verilator/obj/nmc_tb
+	@for t in $(BENCH_TESTS); do \
+	    /usr/bin/time -f "$$t: %e s" $< +test=$$t +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
+	        > $(BENCH_DIR)/verilator/$$t.log 2>&1; \
+	    tail -1 $(BENCH_DIR)/verilator/$$t.log; \
+	done
+	$(call bench_summary,$(BENCH_DIR)/verilator)
+
+# -----------------------------------------------------------------------------
+# Four-state reset check
+# -----------------------------------------------------------------------------
+
+# The second run leaves req_valid unknown and must fail, which shows that
+# the check can see an unknown control output.
+xcheck:
+	@mkdir -p $(BENCH_DIR)/xcheck
+	$(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 --build-threads 1 \
+	    > $(BENCH_DIR)/xcheck/idle.log 2>&1 || { tail -20 $(BENCH_DIR)/xcheck/idle.log; exit 1; }
+	@grep -q '^XCHECK PASS$$' $(BENCH_DIR)/xcheck/idle.log
+	@if $(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 --build-threads 1 +leave_x=req_valid \
+	    > $(BENCH_DIR)/xcheck/leave_x.log 2>&1; then \
+	    echo "xcheck: an unknown req_valid went unseen"; exit 1; fi
+	@grep -q '^XCHECK FAIL$$' $(BENCH_DIR)/xcheck/leave_x.log
+	@echo "xcheck: pass (an unknown req_valid is caught)"

@@ -1,0 +1,136 @@
+# =============================================================================
+# nmc_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = ["signoff/nmc_top.limits.toml", "flow/nmc_top/bumps.toml"]
+design  = "designs/nmc_top.json"
+
+# The five shift clocks are copies of one tester clock, 0.5 ns apart
+related_clocks = [["shift_clk_b0", "shift_clk_b1", "shift_clk_b2", "shift_clk_b3", "shift_clk_top"]]
+
+# -----------------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# -----------------------------------------------------------------------------
+
+# Clocks, resets and static test controls come from the same drivers as the
+# data ports
+[[timing.port]]
+name   = ["clk", "ring_clk", "rst_n", "ring_rst_n", "test_mode", "scan_en", "shift_clk_*"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Outside shift the scan ports keep 40% of the clk period
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# In shift the tester holds the functional ports, which keep the scan budget
+[[timing.port]]
+name      = ["req_*", "bc_*", "spill_*", "fill_*", "ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[files]
+synth = "build/synth/nmc_top/synth.v"
+def   = "build/nmc_top/6_final.def"
+gds   = "build/nmc_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = "model/sram/fakeram7_256x32.v"
+
+# The bank's own SRAMs, which its RTL names
+[[macro]]
+name  = "fakeram_256x128"
+model = "model/sram/fakeram_256x128.v"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = "model/sram/fakeram_256x64.v"
+
+[[macro]]
+name = "nmc_bank"
+lef  = "build/nmc_bank/nmc_bank.lef"
+gds  = "build/nmc_bank/nmc_bank.gds"
+lib  = { slow = "build/nmc_bank/nmc_bank_slow.lib", typical = "build/nmc_bank/nmc_bank_typical.lib", fast = "build/nmc_bank/nmc_bank_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nmc_top/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/nmc_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/nmc_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nmc_top/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chain segment is stitched after global placement, between bank 0 and scan_out"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous resets from outside, each synchronized in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test modes the reset synchronizers are scan flops on the test clocks, and the tester holds both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_command.request", "u_ring.u_command.acknowledge"]
+reason = "request and acknowledge toggles of the ring to clk command transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_command.held_data"]
+reason = "held command data, read on the clk side only after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.fail_mask"]
+reason = "BIST status levels returned to the ring node"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Bump sources come from flow/nmc_top/bumps.toml. The SRAM Liberty charges
+# 1.345 pJ on each clock edge, about 2.7 mW at 1 GHz, already above the 2 mW
+# that the specification gives a 256x32 SRAM, so no power is added until a
+# power report at the workload shows otherwise:
+# macro_mw.fakeram7_256x32 = 0.0

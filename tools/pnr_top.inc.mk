@@ -1,0 +1,57 @@
+# =============================================================================
+# pnr_top.inc.mk : laypnr layout stages of nmc_top
+# =============================================================================
+
+TOP_DIR     := $(BUILD)/nmc_top
+TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -exit
+TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc_top/setup.tcl
+
+# The bank's floorplan gives the provisional abstract its outline and pins
+# until the bank's own LEF exists
+BANK_FLOORPLAN := $(wildcard $(BUILD)/nmc_bank/1_floorplan.def)
+
+$(TOP_DIR)/nmc_bank.provisional.lef: scripts/nmc_top_bank_abstract.py doc/interface.rst $(BANK_FLOORPLAN)
+	@mkdir -p $(@D)
+	python3 scripts/nmc_top_bank_abstract.py $(if $(BANK_FLOORPLAN),--def $(BANK_FLOORPLAN)) \
+	    --output $@ --liberty $(TOP_DIR)/nmc_bank.provisional.lib
+
+$(TOP_DIR)/1_floorplan.odb: $(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef $(TOP_FLOW) \
+        flow/lib/floorplan.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl
+	$(TOP_LAYOUT) flow/lib/floorplan.tcl > $(TOP_DIR)/1_floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/1_floorplan.log; exit 1; }
+
+$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb flow/lib/scan_swap.tcl
+	$(TOP_LAYOUT) flow/lib/scan_swap.tcl > $(TOP_DIR)/2_scan_swap.log 2>&1 || { tail -20 $(TOP_DIR)/2_scan_swap.log; exit 1; }
+
+$(TOP_DIR)/3_place_global.odb: $(TOP_DIR)/2_scan_swap.odb flow/lib/place_global.tcl
+	$(TOP_LAYOUT) flow/lib/place_global.tcl > $(TOP_DIR)/3_place_global.log 2>&1 || { tail -20 $(TOP_DIR)/3_place_global.log; exit 1; }
+
+$(TOP_DIR)/4_scan_stitch.odb: $(TOP_DIR)/3_place_global.odb flow/nmc_top/scan_stitch.tcl
+	$(TOP_LAYOUT) flow/nmc_top/scan_stitch.tcl > $(TOP_DIR)/4_scan_stitch.log 2>&1 || { tail -20 $(TOP_DIR)/4_scan_stitch.log; exit 1; }
+
+$(TOP_DIR)/5_place_detail.odb: $(TOP_DIR)/4_scan_stitch.odb flow/lib/place_detail.tcl
+	$(TOP_LAYOUT) flow/lib/place_detail.tcl > $(TOP_DIR)/5_place_detail.log 2>&1 || { tail -20 $(TOP_DIR)/5_place_detail.log; exit 1; }
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place_detail.odb flow/lib/cts.tcl flow/nmc_top/clock.tcl
+	$(TOP_LAYOUT) flow/lib/cts.tcl > $(TOP_DIR)/6_cts.log 2>&1 || { tail -20 $(TOP_DIR)/6_cts.log; exit 1; }
+
+# Strip utilization, timing in each sign-off mode and the grid's own drop
+.PHONY: reports-nmc_top
+reports-nmc_top: $(TOP_DIR)/5_place_detail.odb
+	$(TOP_LAYOUT) flow/nmc_top/regions.tcl > $(TOP_DIR)/regions.log 2>&1
+	for mode in func capture mbist shift; do \
+	    MODE=$$mode $(TOP_LAYOUT) flow/nmc_top/report_modes.tcl > $(TOP_DIR)/report_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -h "^modes:" $(TOP_DIR)/report_*.log
+	$(TOP_LAYOUT) flow/nmc_top/ir.tcl > $(TOP_DIR)/ir.log 2>&1
+	grep -E "^Net|Percentage drop" $(TOP_DIR)/ir.log
+
+# Supply bump sources for the sign-off drop analysis, from the floorplan's grid
+.PHONY: bumps-nmc_top
+bumps-nmc_top: $(TOP_DIR)/1_floorplan.odb flow/nmc_top/bumps.tcl
+	$(TOP_LAYOUT) flow/nmc_top/bumps.tcl > $(TOP_DIR)/bumps.log 2>&1 || { tail -20 $(TOP_DIR)/bumps.log; exit 1; }
+
+.PHONY: floorplan-nmc_top place_global-nmc_top place-nmc_top cts-nmc_top
+floorplan-nmc_top: $(TOP_DIR)/1_floorplan.odb
+place_global-nmc_top: $(TOP_DIR)/3_place_global.odb
+place-nmc_top: $(TOP_DIR)/5_place_detail.odb
+cts-nmc_top: $(TOP_DIR)/6_cts.odb

@@ -667,9 +667,12 @@ value, changes its request toggle, and the clk side takes the value when the
 synchronized toggle differs from its acknowledge, then answers with its own
 toggle. ``STATUS`` bit 0 is high from the write until the acknowledge has
 returned, about four ``ring_clk`` cycles. A write to any of these registers
-while bit 0 is high is ignored. A read of ``HASH_MASK`` or ``ERR_INJECT``
-returns the ring side's copy, which differs from the clk side's working copy
-only when a reset of the clk domain alone has dropped the transfer. The BIST and capture results return through
+while bit 0 is high is ignored. A read of ``HASH_MASK`` returns the ring
+side's copy, which differs from the clk side's working copy only when a reset
+of the clk domain alone has dropped the transfer. A read of ``ERR_INJECT``
+returns the written value while the transfer is pending and then the value
+that the clk side returns with its acknowledge, so after a write dropped by a
+reset of the clk domain it reads the value in force, which is the old one. The BIST and capture results return through
 synchronizers and are stable while they are read.
 
 8 Memory BIST

@@ -18,6 +18,7 @@ module nmc_tb;
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;  // March C-, two backgrounds, 256 words
   localparam int RESET_SETTLE    = 4;      // clk edges from rst_n low to a quiet block
   localparam int FILL_SHADOW     = 20;     // fills this close to a reset may be lost
+  localparam int SATURATE_READS  = 65600;  // reads between captures past the 16-bit counters
   localparam int MAX_REPORTS     = 30;
   localparam int ABORT_ERRORS    = 200;
 
@@ -77,7 +78,12 @@ module nmc_tb;
   logic [7:0]           ring_in_data;
   logic                 ring_out_valid;
   logic [7:0]           ring_out_data;
+  logic                 test_mode   = 1'b0;
+  logic                 scan_en     = 1'b0;
+  logic [7:0]           scan_in     = '0;
   logic [7:0]           scan_out;
+  logic                 shift_clk_top  = 1'b0;
+  logic [BANKS-1:0]     shift_clk_bank = '0;
 
   nmc_top dut (
     .clk            (clk),
@@ -108,15 +114,15 @@ module nmc_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (8'h00),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .shift_clk_top  (1'b0),
-    .shift_clk_b0   (1'b0),
-    .shift_clk_b1   (1'b0),
-    .shift_clk_b2   (1'b0),
-    .shift_clk_b3   (1'b0)
+    .shift_clk_top  (shift_clk_top),
+    .shift_clk_b0   (shift_clk_bank[0]),
+    .shift_clk_b1   (shift_clk_bank[1]),
+    .shift_clk_b2   (shift_clk_bank[2]),
+    .shift_clk_b3   (shift_clk_bank[3])
   );
 
   nmc_ring_agent #(.RING_DELAY(5)) ring (
@@ -1123,6 +1129,81 @@ module nmc_tb;
     if (pop_worst != POP_LATENCY || pop_best != POP_LATENCY)
       fail($sformatf("uncontested pop latency %0d to %0d, expected %0d", pop_best, pop_worst, POP_LATENCY));
     log_on = 1'b0;
+
+    check_scan_func();
+    check_scan_shift();
+  endtask
+
+  // ===========================================================================
+  // Scan path latches
+  // ===========================================================================
+
+  // Every bank segment ends in a latch that is open while its clock is low.
+  // In func all four latches of a chain are on clk, so a change made while
+  // clk is high reaches scan_out when clk falls.
+  task automatic check_scan_func();
+    bit [7:0] held;
+    @(negedge clk);
+    #(period_ns * 0.2);
+    if (scan_out !== scan_in) fail($sformatf("scan_out %02h with scan_in %02h while clk is low", scan_out, scan_in));
+    for (int chain = 0; chain < 8; chain++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      held = scan_out;
+      scan_in[chain] = ~scan_in[chain];
+      #(period_ns * 0.3);
+      if (scan_out !== held)
+        fail($sformatf("scan chain %0d: scan_out moves to %02h while clk is high", chain, scan_out));
+      @(negedge clk);
+      #(period_ns * 0.1);
+      if (scan_out !== scan_in)
+        fail($sformatf("scan chain %0d: scan_out %02h after clk fell, scan_in %02h", chain, scan_out, scan_in));
+      scan_in[chain] = ~scan_in[chain];
+      #(period_ns * 0.1);
+      if (scan_out !== scan_in)
+        fail($sformatf("scan chain %0d: scan_out %02h does not follow scan_in %02h while clk is low", chain,
+                       scan_out, scan_in));
+      scan_in = 8'(rng.next());
+      #(period_ns * 0.1);
+    end
+  endtask
+
+  // In shift each latch holds while its own bank's shift clock is high.
+  // Bank 3 rises last and falls last, so a change made while only bank 3's
+  // clock is high must wait for its fall. Steps are 0.25 ns, with data moved
+  // only between clock edges.
+  task automatic check_scan_shift();
+    bit [7:0] stage [BANKS];
+    settle();
+    stop_clk();
+    @(negedge ring_clk);
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    #(0.5);
+    foreach (stage[k]) stage[k] = scan_in;
+    for (int step = 0; step < 4 * 20; step++) begin
+      int phase;
+      phase = step % 20;
+      for (int k = 0; k < BANKS; k++) shift_clk_bank[k] = (phase >= 2 * k) && (phase < 2 * k + 10);
+      shift_clk_top = (phase >= 8) && (phase < 18);
+      if (phase == 15) scan_in = ~scan_in;
+      else if (phase % 2 == 1) scan_in = 8'(rng.next());
+      #(0.05);
+      for (int k = BANKS - 1; k >= 0; k--)
+        if (!shift_clk_bank[k]) stage[k] = (k == BANKS - 1) ? scan_in : stage[k+1];
+      if (scan_out !== stage[0])
+        fail($sformatf("shift at %0.2f ns of the period: scan_out %02h, expected %02h", phase * 0.25, scan_out, stage[0]));
+      #(0.2);
+    end
+    shift_clk_bank = '0;
+    shift_clk_top  = 1'b0;
+    @(negedge ring_clk);
+    #(0.5);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    #(0.5);
+    start_clk();
   endtask
 
   // Broadcasts of one node seen since the log was cleared
@@ -1379,20 +1460,29 @@ module nmc_tb;
     settle();
   endtask
 
+  function automatic void check_ecc_total(int bank, longint captured, longint reads);
+    $display("INFO bank %0d: %0d correctable reads, %0d captured", bank, reads, captured);
+    if (captured != reads)
+      fail($sformatf("bank %0d: captured corrected reads add up to %0d, expected %0d", bank, captured, reads));
+  endfunction
+
   task automatic test_ecc();
     int        bank;
     int        other;
     int        corrected;
     int        uncorrectable;
     int        nodes [$];
+    int        check_banks [2];
     bit [15:0] value;
-    longint    reads_before;
-    longint    total;
+    longint    reads_before [BANKS];
+    longint    total [BANKS];
+    longint    unc_before;
     init_block();
     fill_all();
     set_units(1'b1);
     bank  = seed % BANKS;
     other = (bank + 2) % BANKS;
+    check_banks = '{bank, other};
     for (int b = 0; b < BANKS; b++) begin
       capture_counters(b, corrected, uncorrectable);
       if (corrected != 0 || uncorrectable != 0)
@@ -1424,30 +1514,81 @@ module nmc_tb;
     if (corrected != 0 || uncorrectable != 0)
       fail($sformatf("bank %0d counts %0d and %0d without injection", other, corrected, uncorrectable));
 
-    // Many reads of correctable nodes, captured now and then
-    ring_write_wait(bank + 1, 2, 16'h1);
-    distinct_nodes(3, req_pool, bank);
-    foreach (req_pool[i]) fill_random(req_pool[i]);
-    settle();
-    ring_write_wait(bank + 1, 2, 16'h0);
-    capture_counters(bank, corrected, uncorrectable);
-    reads_before = ecc_reads[bank][CORRECTED];
-    total = 0;
-    req_mode = GEN_RANDOM;
-    for (int i = 0; i < 10; i++) begin
-      wait_cycles(200 + rng.below(200));
-      capture_counters(bank, corrected, uncorrectable);
-      total += corrected;
-      if (uncorrectable != 0) fail($sformatf("%0d uncorrectable reads counted", uncorrectable));
+    // Counter saturation, with one read per bank and cycle
+    // Bank other holds uncorrectable lines and the rest correctable ones.
+    // Bank and other go uncaptured for more than 65,535 reads, while the
+    // two remaining banks are captured again and again during the reads.
+    for (int b = 0; b < BANKS; b++) ring_write(b + 1, 2, (b == other) ? 16'h3 : 16'h1);
+    for (int b = 0; b < BANKS; b++) wait_transfer(b + 1);
+    fill_all();
+    for (int b = 0; b < BANKS; b++) ring_write(b + 1, 2, 16'h0);
+    for (int b = 0; b < BANKS; b++) wait_transfer(b + 1);
+    wait_ring(2);
+    for (int b = 0; b < BANKS; b++) begin
+      capture_counters(b, corrected, uncorrectable);
+      reads_before[b] = ecc_reads[b][CORRECTED];
+      total[b]        = 0;
+    end
+    unc_before = ecc_reads[other][UNCORRECTABLE];
+
+    pool_all();
+    bank_affinity = 1'b1;
+    req_mode      = GEN_RANDOM;
+    while (ecc_reads[bank][CORRECTED] - reads_before[bank] < SATURATE_READS ||
+           ecc_reads[other][UNCORRECTABLE] - unc_before < SATURATE_READS) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (b == bank || b == other) continue;
+        capture_counters(b, corrected, uncorrectable);
+        total[b] += corrected;
+        if (uncorrectable != 0) fail($sformatf("bank %0d: %0d uncorrectable reads counted", b, uncorrectable));
+      end
     end
     stop_traffic();
     settle();
-    capture_counters(bank, corrected, uncorrectable);
-    total += corrected;
-    $display("INFO %0d correctable reads, %0d captured", ecc_reads[bank][CORRECTED] - reads_before, total);
-    if (total != ecc_reads[bank][CORRECTED] - reads_before)
-      fail($sformatf("captured corrected reads add up to %0d, expected %0d", total,
-                     ecc_reads[bank][CORRECTED] - reads_before));
+    $display("INFO bank %0d: %0d correctable reads, bank %0d: %0d uncorrectable reads between two captures", bank,
+             ecc_reads[bank][CORRECTED] - reads_before[bank], other, ecc_reads[other][UNCORRECTABLE] - unc_before);
+    for (int b = 0; b < BANKS; b++) begin
+      capture_counters(b, corrected, uncorrectable);
+      total[b] += corrected;
+      if (b == bank) begin
+        if (corrected != 16'hFFFF || uncorrectable != 0)
+          fail($sformatf("bank %0d counters %04h and %04h, expected FFFF and 0000", b, corrected, uncorrectable));
+      end else if (b == other) begin
+        if (corrected != 0 || uncorrectable != 16'hFFFF)
+          fail($sformatf("bank %0d counters %04h and %04h, expected 0000 and FFFF", b, corrected, uncorrectable));
+      end else begin
+        if (uncorrectable != 0) fail($sformatf("bank %0d: %0d uncorrectable reads counted", b, uncorrectable));
+        check_ecc_total(b, total[b], ecc_reads[b][CORRECTED] - reads_before[b]);
+      end
+    end
+
+    // Captures during reads for the two saturated banks
+    ring_write_wait(other + 1, 2, 16'h1);
+    for (int n = 0; n < NODES; n++) if (model.bank_of(n) == other) fill_random(n);
+    settle();
+    ring_write_wait(other + 1, 2, 16'h0);
+    foreach (check_banks[i]) begin
+      capture_counters(check_banks[i], corrected, uncorrectable);
+      reads_before[check_banks[i]] = ecc_reads[check_banks[i]][CORRECTED];
+      total[check_banks[i]]        = 0;
+    end
+    req_mode = GEN_RANDOM;
+    wait_cycles(100);
+    repeat (2)
+      foreach (check_banks[i]) begin
+        capture_counters(check_banks[i], corrected, uncorrectable);
+        total[check_banks[i]] += corrected;
+        if (uncorrectable != 0)
+          fail($sformatf("bank %0d: %0d uncorrectable reads counted", check_banks[i], uncorrectable));
+      end
+    stop_traffic();
+    settle();
+    foreach (check_banks[i]) begin
+      capture_counters(check_banks[i], corrected, uncorrectable);
+      total[check_banks[i]] += corrected;
+      check_ecc_total(check_banks[i], total[check_banks[i]],
+                      ecc_reads[check_banks[i]][CORRECTED] - reads_before[check_banks[i]]);
+    end
   endtask
 
   task automatic probe_hash(int count);

@@ -1,0 +1,76 @@
+=================
+Ifrane-NMC runs
+=================
+
+Each level is laid out by the stages of ``flow/lib`` with the settings of
+``flow/LEVEL``. Each run below changed a decision of the flow; its record
+gives what was run, the report lines, the diagnosis and the result.
+
+1 Bank runs
+===========
+
+The runs of ``nmc_bank`` are listed in the following table. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates on cells and wires, 10% on the SRAMs and
+30 ps of setup uncertainty; hold is the worst of the slow and fast corners
+with 8 ps of uncertainty. Before the clock tree the clocks are ideal. Area is
+the cell area with the SRAMs, and the share is that of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Placement overflow
+     - DRC markers
+     - Area (um2)
+   * - `nmc_bank-01 <nmc_bank-01.rst>`_
+     - detailed placement
+     - 0.0
+     - 0.0
+     - -8.7 (ideal clocks)
+     - 0.0995
+     - not routed
+     - 9,623 (53%)
+   * - `nmc_bank-02 <nmc_bank-02.rst>`_
+     - detailed placement
+     - 0.0
+     - 0.0
+     - -8.9 (ideal clocks)
+     - 0.0984
+     - not routed
+     - 10,338 (54%)
+   * - `nmc_bank-03 <nmc_bank-03.rst>`_
+     - clock tree
+     - 0.0
+     - 0.0
+     - +10.0
+     - 0.0984
+     - not routed
+     - 10,664 (56%)
+   * - `nmc_bank-04 <nmc_bank-04.rst>`_
+     - detailed routing
+     - 0.0 (global-route estimate)
+     - 0.0
+     - +11.4
+     - 0.0984
+     - 0
+     - 10,764 (57%)
+   * - `nmc_bank-05 <nmc_bank-05.rst>`_
+     - detailed routing, sign-off timing
+     - 0.0 (sign-off, worst +36.6)
+     - 0.0
+     - +11.4 (sign-off)
+     - 0.0999
+     - 0
+     - 10,783 (57%)
+
+2 Reproduction
+==============
+
+Every bank figure comes from ``make pnr-nmc_bank`` with 8 threads, which writes
+the reports to ``build/nmc_bank/reports``. The picture of a run's placement
+is ``build/nmc_bank/place.png`` (``make picture-nmc_bank``), and the
+equivalence check of its placed netlist is ``make equiv-nmc_bank``.

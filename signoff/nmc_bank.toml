@@ -1,0 +1,168 @@
+# =============================================================================
+# nmc_bank.toml : sign-off configuration of the bank partition
+# =============================================================================
+
+include = "signoff/nmc_bank.limits.toml"
+design  = "designs/nmc_bank.json"
+
+[files]
+synth = "build/synth/nmc_bank/synth.v"
+def   = "build/nmc_bank/7_route.def"
+gds   = "build/nmc_bank/nmc_bank.gds"
+
+# -----------------------------------------------------------------------------
+# Port budgets, from the top's floorplan (run record nmc_bank-01)
+# -----------------------------------------------------------------------------
+
+# Clocks, resets and test controls come from the top's buffers
+[[timing.port]]
+name   = ["clk", "ring_clk", "rst_n", "ring_rst_n", "test_mode", "scan_en", "shift_clk"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["lane_valid*", "lane_node*", "lane_unit*", "bist_start"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.52]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["fill_valid", "fill_addr*", "fill_data*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["bc_*", "lane_credit*", "bist_busy", "fill_ready"]
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.50]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*", "bank_id*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Outside shift the scan ports keep 20% of the clk period each way, since
+# the lockup latches pass scan_out half a cycle late
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# In shift the tester holds the functional ports, which keep the scan budget
+[[timing.port]]
+name      = ["lane_*", "bc_*", "fill_*", "ring_in_*", "ring_out_*", "bank_id*", "bist_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = "model/sram/fakeram_256x128.v"
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = "model/sram/fakeram_256x64.v"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nmc_bank/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/nmc_bank/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/nmc_bank/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nmc_bank/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["g_lockup*u_latch"]
+reason = "each scan chain ends in a lockup latch that opens while clk is low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous resets from outside, each synchronized in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test modes the reset synchronizers are scan flops on the test clocks, and the tester holds both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_command.request", "u_registers.u_command.acknowledge"]
+reason = "request and acknowledge toggles of the ring to clk command transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_command.held_data", "u_registers.u_command.held_answer"]
+reason = "held command and answer words, read only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.u_march.busy", "u_bist.u_march.done", "u_bist.g_data_check*.u_check.fail", "u_bist.u_check_bits.fail"]
+reason = "BIST status levels returned to the ring node"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# No power report at the workload exists yet, so no power is added. Both
+# SRAM views charge 1.345 pJ at the clock pin (1.3 to 2.7 mW at 1 GHz, as
+# one or both edges count) and 0.13 mW of leakage each. To reach 5 mW
+# for each 256x128 and 3 mW for the 256x64 the estimate below adds the
+# rest; it is to be set from a power report at the workload.
+# [power]
+# macro_mw.fakeram_256x128 = 2.2
+# macro_mw.fakeram_256x64  = 0.3

@@ -1,0 +1,63 @@
+# =============================================================================
+# pnr.inc.mk : laypnr stages of each layout level
+# =============================================================================
+
+PNR_LEVELS  ?= nmc_bank
+pnr_version := $(shell $(PNR) --version 2>/dev/null | head -1)
+
+# Stage, the stage before it, and the scripts it reads beyond its own
+pnr_stages := 1_floorplan 2_scan_swap 3_place_global 4_scan_stitch 5_place_detail 6_cts 7_route
+
+pnr_before.2_scan_swap     := 1_floorplan
+pnr_before.3_place_global  := 2_scan_swap
+pnr_before.4_scan_stitch   := 3_place_global
+pnr_before.5_place_detail  := 4_scan_stitch
+pnr_before.6_cts           := 5_place_detail
+pnr_before.7_route         := 6_cts
+
+pnr_reads.1_floorplan := flow/lib/read_design.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl \
+                         floorplan.tcl pdn.tcl
+pnr_reads.6_cts       := clock.tcl
+
+# flow/lib/STAGE.tcl runs a numbered stage
+pnr_script = flow/lib/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
+
+# $(call pnr_rules,LEVEL,STAGE)
+define pnr_rules
+$(BUILD)/$(1)/$(2).sha: $(if $(pnr_before.$(2)),$(BUILD)/$(1)/$(pnr_before.$(2)).odb,$(BUILD)/synth/$(1)/synth.v) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl $(call pnr_script,$(2)) \
+	    flow/$(1)/setup.tcl $$(wildcard $(filter flow/lib/%,$(pnr_reads.$(2))) \
+	    $(addprefix flow/$(1)/,$(filter-out flow/lib/%,$(pnr_reads.$(2))))) \
+	    $$(wildcard constraints/$(1)/*.sdc),$(2) | $(THREADS) | $$(pnr_version))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	LEVEL=$(1) $$(PNR) -threads $(THREADS) -no_init -exit $(call pnr_script,$(2)) \
+	    > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@head -6 $(BUILD)/$(1)/reports/$(2).rpt
+
+.PRECIOUS: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(2).odb
+.PHONY: $(word 2,$(subst _, ,$(2)))$(if $(word 3,$(subst _, ,$(2))),_$(word 3,$(subst _, ,$(2))))-$(1)
+$(word 2,$(subst _, ,$(2)))$(if $(word 3,$(subst _, ,$(2))),_$(word 3,$(subst _, ,$(2))))-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(pnr_stages),$(eval $(call pnr_rules,$(level),$(stage)))))
+
+.PHONY: $(addprefix place-,$(PNR_LEVELS)) $(addprefix pnr-,$(PNR_LEVELS))
+$(addprefix place-,$(PNR_LEVELS)): place-%: $(BUILD)/%/5_place_detail.odb $(BUILD)/%/place.png
+$(addprefix pnr-,$(PNR_LEVELS)): pnr-%: $(BUILD)/%/7_route.odb
+
+# -----------------------------------------------------------------------------
+# Checks of a placed layout
+# -----------------------------------------------------------------------------
+
+# Timing setup, constraints of every mode, macros and supplies
+.PHONY: $(addprefix check-,$(PNR_LEVELS))
+$(addprefix check-,$(PNR_LEVELS)): check-%: $(BUILD)/%/4_scan_stitch.odb
+	@for sdc in constraints/$*/flow.sdc $(wildcard constraints/$*/func.sdc constraints/$*/capture.sdc \
+	        constraints/$*/mbist.sdc constraints/$*/shift.sdc); do \
+	    LEVEL=$* CHECK_STAGE=4_scan_stitch CHECK_SDC=$$sdc \
+	        $(PNR) -threads $(THREADS) -no_init -exit flow/lib/check.tcl \
+	        > $(BUILD)/$*/check_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { grep -h "^check" $(BUILD)/$*/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    grep -h "^check" $(BUILD)/$*/check_$$(basename $$sdc .sdc).log; \
+	done

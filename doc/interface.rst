@@ -672,7 +672,9 @@ side's copy, which differs from the clk side's working copy only when a reset
 of the clk domain alone has dropped the transfer. A read of ``ERR_INJECT``
 returns the written value while the transfer is pending and then the value
 that the clk side returns with its acknowledge, so after a write dropped by a
-reset of the clk domain it reads the value in force, which is the old one. The BIST and capture results return through
+reset of the clk domain it reads the value in force, which is the old one.
+The returned value is in place two ``ring_clk`` cycles after ``STATUS`` bit 0
+clears. The BIST and capture results return through
 synchronizers and are stable while they are read.
 
 8 Memory BIST

@@ -1793,7 +1793,11 @@ module nmc_tb;
   task automatic test_reset_clk();
     bit [15:0] hash;
     bit [15:0] value;
+    bit [15:0] injected;
     int        sample [$];
+    int        bank;
+    int        dropped;
+    int        taken;
     init_block();
     set_units(1'b1);
     hash = 16'(rng.next()) | 16'h0101;
@@ -1824,6 +1828,59 @@ module nmc_tb;
     distinct_nodes(192, sample);
     foreach (sample[i]) request_at(i % UNITS, sample[i], 0);
     settle();
+
+    // ERR_INJECT write hit by rst_n alone
+    // The read-back must give the injection in force, which a line filled
+    // afterwards shows in the corrected count of one read.
+    bank    = seed % BANKS;
+    dropped = 0;
+    taken   = 0;
+    ring_write_wait(bank + 1, 2, 16'h0);
+
+    // Every clk cycle around the point where the clk side takes the write,
+    // then sparser up to the acknowledge
+    for (int offset = 0; offset < 40; offset += (offset < 8) ? 1 : 6) begin
+      bit [63:0] bytes;
+      longint    land;
+      int        id;
+      int        count;
+      int        node;
+      bytes = frame_bytes(1'b1, bank + 1, 2, 16'h1);
+      ring.launch(3, bytes, bytes, '1, MUST_APPEAR, 1, id);
+      land = ring.start_edge(id) + 2 + ring_position(bank + 1);
+      // The model accepts either value back, and the counter decides
+      model.ring_write(bank + 1, 2, 16'h1, WRITE_UNCERTAIN);
+      transfers[bank + 1]++;
+      pend_certain_until[bank + 1]   = land;
+      pend_uncertain_until[bank + 1] = land + PEND_WINDOW;
+      while (ring.edge_count < land) @(negedge ring_clk);
+      wait_cycles(offset);
+      pulse_clk_reset();
+      ring.collect(id, bytes, count);
+      wait_transfer(bank + 1);
+      wait_ring(2);
+      ring_read(bank + 1, 2, injected);
+      model.inject[bank] = injected[1:0];
+
+      node = node_in_bank(bank);
+      fill_random(node);
+      settle();
+      request_at(offset % UNITS, node, cycle + 2);
+      settle();
+      ring_write_wait(bank + 1, 1, 16'h1);
+      ring_read(bank + 1, 4, value);
+      if (value != ((injected == 16'h1) ? 16'h1 : 16'h0))
+        fail($sformatf("rst_n %0d clk cycles into an ERR_INJECT transfer: reads %04h, one read counted %0d corrected",
+                       offset, injected, value));
+      if (trace) $display("TRACE ERR_INJECT write, rst_n %0d clk cycles after it lands: reads %04h, %0d corrected",
+                          offset, injected, value);
+      if (value != 16'h0) taken++;
+      else dropped++;
+      if (injected != 16'h0 || value != 16'h0) ring_write_wait(bank + 1, 2, 16'h0);
+    end
+    if (dropped == 0 || taken == 0)
+      fail($sformatf("ERR_INJECT writes under rst_n: %0d dropped and %0d taken, both expected", dropped, taken));
+    $display("INFO ERR_INJECT writes under rst_n: %0d dropped, %0d taken", dropped, taken);
   endtask
 
   // A transfer write hit by a ring reset the given number of edges after

@@ -84,6 +84,7 @@ if {$bank_clocks eq "shift_clk"} {
     set idle_inputs [get_ports {lane_valid* lane_node* lane_unit* fill_valid fill_addr* fill_data* bist_start ring_in_* bank_id*}]
     set_input_delay {*}$outside -max 2000 $idle_inputs
     set_input_delay {*}$outside -min 0    $idle_inputs
+    # The resets stay asynchronous, bounded below as in the other modes
     set_input_delay {*}$outside 0 [get_ports {rst_n ring_rst_n}]
     set idle_outputs [get_ports {lane_credit* bc_* fill_ready bist_busy ring_out_*}]
     set_output_delay {*}$outside -max 2000 $idle_outputs

@@ -60,6 +60,7 @@
   "bench": {
     "top": "nmc_tb",
     "files": [
+      "rtl/common/nmc_sram_256x32.sv",
       "rtl/top/nmc_top.sv",
       "rtl/top/nmc_top_arbiter.sv",
       "rtl/top/nmc_top_bist.sv",
@@ -71,6 +72,7 @@
       "rtl/top/nmc_top_spill.sv",
       "tb/nmc_ref_model.sv",
       "tb/nmc_ring_agent.sv",
+      "tb/nmc_scan_tb.sv",
       "tb/nmc_tb.sv"
     ],
     "inc": [],

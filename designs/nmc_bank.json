@@ -72,7 +72,6 @@
       "rtl/top/nmc_top_spill.sv",
       "tb/nmc_ref_model.sv",
       "tb/nmc_ring_agent.sv",
-      "tb/nmc_scan_tb.sv",
       "tb/nmc_tb.sv"
     ],
     "inc": [],

@@ -92,7 +92,6 @@
     "files": [
       "tb/nmc_ref_model.sv",
       "tb/nmc_ring_agent.sv",
-      "tb/nmc_scan_tb.sv",
       "tb/nmc_tb.sv"
     ],
     "inc": [],

@@ -31,7 +31,7 @@ ci:
 # Sign-off groups that need only the sources
 # -----------------------------------------------------------------------------
 
-ci-function-%:
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) -j $(THREADS) --out $(CI_OUT)/$*.function
 
 # -----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ CI_EARLY_nmc_top  = $(BUILD)/synth/nmc_top/synth.v
 ci-early-nmc_bank: ci-flow
 ci-early-nmc_top: synth-nmc_top
 
-ci-early-%:
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	signoff run signoff/$*.toml --early $(CI_EARLY_$*) -j $(THREADS) --out $(CI_OUT)/$*.early
 
 # -----------------------------------------------------------------------------

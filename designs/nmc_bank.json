@@ -41,7 +41,7 @@
     },
     {
       "port": "shift_clk",
-      "period_ns": 5.0,
+      "period_ns": null,
       "target_ns": 5.0
     }
   ],

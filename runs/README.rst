@@ -66,11 +66,38 @@ the cell area with the SRAMs, and the share is that of the core.
      - 0.0999
      - 0
      - 10,783 (57%)
+   * - `nmc_bank-06 <nmc_bank-06.rst>`_
+     - final fill, GDS, abstract and views
+     - 0.0 (global-route estimate)
+     - 0.0
+     - +12.2
+     - 0.0999
+     - 0
+     - 10,783 (57%)
+   * - `nmc_bank-07 <nmc_bank-07.rst>`_
+     - sign-off power at the workload
+     - as nmc_bank-06
+     - as nmc_bank-06
+     - as nmc_bank-06
+     - as nmc_bank-06
+     - as nmc_bank-06
+     - 10,783 (57%)
+   * - `nmc_bank-08 <nmc_bank-08.rst>`_
+     - whole sign-off, OPEN
+     - 0.0 (sign-off, worst +36.6)
+     - 0.0
+     - +11.4 (sign-off)
+     - 0.0999
+     - 0
+     - 10,783 (57%)
 
 2 Reproduction
 ==============
 
-Every bank figure comes from ``make pnr-nmc_bank`` with 8 threads, which writes
-the reports to ``build/nmc_bank/reports``. The picture of a run's placement
+Every bank figure comes from ``make pnr-nmc_bank`` with 8 threads, which runs
+every stage up to ``8_final`` and writes the reports to
+``build/nmc_bank/reports``. ``make gds-nmc_bank`` streams the GDS, and
+``make views-nmc_bank`` writes the timing views, the SPEF of each corner and
+``insertion.txt``. The picture of a run's placement
 is ``build/nmc_bank/place.png`` (``make picture-nmc_bank``), and the
 equivalence check of its placed netlist is ``make equiv-nmc_bank``.

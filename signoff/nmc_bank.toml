@@ -7,7 +7,7 @@ design  = "designs/nmc_bank.json"
 
 [files]
 synth = "build/synth/nmc_bank/synth.v"
-def   = "build/nmc_bank/7_route.def"
+def   = "build/nmc_bank/8_final.def"
 gds   = "build/nmc_bank/nmc_bank.gds"
 
 # -----------------------------------------------------------------------------
@@ -88,6 +88,11 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 model = "model/sram/fakeram_256x64.v"
 
+# The top's SRAM, which the workload bench builds around the bank
+[[macro]]
+name  = "fakeram7_256x32"
+model = "model/sram/fakeram7_256x32.v"
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -158,11 +163,10 @@ reason = "BIST status levels returned to the ring node"
 # Power
 # -----------------------------------------------------------------------------
 
-# No power report at the workload exists yet, so no power is added. Both
-# SRAM views charge 1.345 pJ at the clock pin (1.3 to 2.7 mW at 1 GHz, as
-# one or both edges count) and 0.13 mW of leakage each. To reach 5 mW
-# for each 256x128 and 3 mW for the 256x64 the estimate below adds the
-# rest; it is to be set from a power report at the workload.
-# [power]
-# macro_mw.fakeram_256x128 = 2.2
-# macro_mw.fakeram_256x64  = 0.3
+# Added to each SRAM so that it reaches the specification's figure at the
+# workload. The Liberty views alone gave 2.89 to 2.97 mW for each 256x128
+# and 2.92 mW for the 256x64 (typical corner, internal, switching and
+# leakage), against 5 mW and 3 mW.
+[power]
+macro_mw.fakeram_256x128 = 2.11
+macro_mw.fakeram_256x64  = 0.08

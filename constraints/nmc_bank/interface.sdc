@@ -6,7 +6,11 @@
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers (views.sdc), since the
+# model would count the driving cell into every arc
+if {![info exists bank_drivers] || $bank_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

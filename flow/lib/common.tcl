@@ -25,6 +25,12 @@ proc load_libraries {} {
         foreach macro $macros {
             read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
         }
+        # Views of the level's own blocks, such as {slow FILE fast FILE}
+        if {[info exists ::extra_libs] && [dict exists $::extra_libs $corner]} {
+            foreach lib [dict get $::extra_libs $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     set_dont_use $dont_use
 }

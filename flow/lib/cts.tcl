@@ -13,12 +13,29 @@ set block [ord::get_db_block]
 # Macro clock pins off the tree
 # -----------------------------------------------------------------------------
 
+# macro_clock_pins gives, for each macro, the one clock pin to move and its
+# lead in ps. Without it every clock pin of register_tree_macros moves, with
+# macro_clock_lead.
+if {![info exists macro_clock_pins]} {
+    set macro_clock_pins {}
+    foreach master $register_tree_macros {
+        dict set macro_clock_pins $master [list {} $macro_clock_lead]
+    }
+}
+
 set held_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $register_tree_macros} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clock_pins $master]} continue
+    lassign [dict get $macro_clock_pins $master] pin_name lead
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
-        lappend held_pins $iterm
+        set mterm [$iterm getMTerm]
+        if {$pin_name ne ""} {
+            if {[$mterm getName] ne $pin_name} continue
+        } elseif {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "clk"} {
+            continue
+        }
+        lappend held_pins [list $iterm $lead]
         $iterm disconnect
     }
 }
@@ -88,9 +105,10 @@ proc nets_above {clock_pin} {
     return $nets
 }
 
-foreach iterm $held_pins {
+foreach held $held_pins {
+    lassign $held iterm lead
     set register [nearest_register $iterm]
-    set target [expr {[rise_arrival $register] - $macro_clock_lead}]
+    set target [expr {[rise_arrival $register] - $lead}]
     set chosen [$register getNet]
     set best inf
     foreach entry [nets_above $register] {
@@ -105,6 +123,11 @@ foreach iterm $held_pins {
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$chosen getName], [format %.0f $best] ps from its aim"
 }
 
+# Work of the level's own on the built tree, such as branches to its blocks
+if {[info exists clock_tree_hook]} {
+    source $clock_tree_hook
+}
+
 # -----------------------------------------------------------------------------
 # Budgets against the built tree, then repair
 # -----------------------------------------------------------------------------
@@ -115,7 +138,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
+# Delay cells that a level frees for hold repair alone
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,12 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
 }
+# Blocks of the level, such as a lower level's abstract
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells and pins only: the supply grid would hide the placement

@@ -10,6 +10,13 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
+# Blocks of the level that are no kit macro
+if {[info exists extra_lefs]} {
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+}
+
 load_libraries
 read_verilog $netlist
 link_design $level

@@ -13,7 +13,14 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $build_dir/reports/7_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+# Delay cells that a level frees for hold repair alone
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

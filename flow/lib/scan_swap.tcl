@@ -11,6 +11,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Every DFFHQNx<n> becomes SDFHx<n> of the same Vt, keeping name and nets.
 # SE goes to scan_en now; SI stays open until the chains are stitched.
+# A flop in a fence keeps its group.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -23,8 +24,12 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_inst findITerm $pin] connect $net

@@ -6,7 +6,7 @@ PNR_LEVELS  ?= nmc_bank
 pnr_version := $(shell $(PNR) --version 2>/dev/null | head -1)
 
 # Stage, the stage before it, and the scripts it reads beyond its own
-pnr_stages := 1_floorplan 2_scan_swap 3_place_global 4_scan_stitch 5_place_detail 6_cts 7_route
+pnr_stages := 1_floorplan 2_scan_swap 3_place_global 4_scan_stitch 5_place_detail 6_cts 7_route 8_final
 
 pnr_before.2_scan_swap     := 1_floorplan
 pnr_before.3_place_global  := 2_scan_swap
@@ -14,6 +14,7 @@ pnr_before.4_scan_stitch   := 3_place_global
 pnr_before.5_place_detail  := 4_scan_stitch
 pnr_before.6_cts           := 5_place_detail
 pnr_before.7_route         := 6_cts
+pnr_before.8_final         := 7_route
 
 pnr_reads.1_floorplan := flow/lib/read_design.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl \
                          floorplan.tcl pdn.tcl
@@ -44,7 +45,7 @@ $(foreach level,$(PNR_LEVELS),$(foreach stage,$(pnr_stages),$(eval $(call pnr_ru
 
 .PHONY: $(addprefix place-,$(PNR_LEVELS)) $(addprefix pnr-,$(PNR_LEVELS))
 $(addprefix place-,$(PNR_LEVELS)): place-%: $(BUILD)/%/5_place_detail.odb $(BUILD)/%/place.png
-$(addprefix pnr-,$(PNR_LEVELS)): pnr-%: $(BUILD)/%/7_route.odb
+$(addprefix pnr-,$(PNR_LEVELS)): pnr-%: $(BUILD)/%/8_final.odb
 
 # -----------------------------------------------------------------------------
 # Checks of a placed layout
@@ -61,3 +62,40 @@ $(addprefix check-,$(PNR_LEVELS)): check-%: $(BUILD)/%/4_scan_stitch.odb
 	        || { grep -h "^check" $(BUILD)/$*/check_$$(basename $$sdc .sdc).log; exit 1; }; \
 	    grep -h "^check" $(BUILD)/$*/check_$$(basename $$sdc .sdc).log; \
 	done
+
+# -----------------------------------------------------------------------------
+# Stream and views of a finished level
+# -----------------------------------------------------------------------------
+
+view_corners := slow typical fast
+
+# KLayout streams the final DEF, with the cells of every Vt. The SRAMs have
+# no layout in the kit and stay empty, as in the stock flow.
+gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(synth_macros.$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
+gds_cells = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define view_rules
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_final.odb flow/lib/gds.py
+	$$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/$(1)/8_final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(addprefix --lef ,$$(call gds_lefs,$(1))) $$(addprefix --gds ,$$(gds_cells)) \
+	    --allow-empty 'fakeram*' --output $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+
+$(foreach corner,$(view_corners),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1)_%.lib: \
+        $(BUILD)/$(1)/8_final.odb flow/lib/common.tcl flow/lib/views.tcl $(wildcard constraints/$(1)/*.sdc)
+	LEVEL=$(1) VIEW_CORNER=$$* $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/views.tcl \
+	    > $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/insertion.txt: $(foreach corner,$(view_corners),$(BUILD)/$(1)/$(1)_$(corner).lib)
+	{ echo "# clock    corner   mean register clock arrival (ps)"; \
+	  cat $(foreach corner,$(view_corners),$(BUILD)/$(1)/insertion_$(corner).txt); } > $$@
+	@cat $$@
+
+.PHONY: gds-$(1) views-$(1)
+gds-$(1): $(BUILD)/$(1)/$(1).gds
+views-$(1): $(BUILD)/$(1)/insertion.txt
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call view_rules,$(level))))

@@ -37,7 +37,7 @@ The findings are listed in the following table.
        join, or a lane that shares a new entry) and one for every retired
        entry.
      - protocol models (make model), credits
-     - open
+     - passed: models and credits run
    * - DR2
      - The fill bus of about 525 wires must run horizontally through the
        north strip, because over the banks the top has only the vertical M7.
@@ -47,7 +47,7 @@ The findings are listed in the following table.
        pitches at 75% use plus a row band. The south strip is sized the same
        way, and the top grows to about 556 x 218 um.
      - top global route and the floorplan check
-     - open
+     - open: floorplan check passes; the top's routing not yet signed off
    * - DR3
      - With the hash, the grant and the lane multiplexer in one stage after
        the port register, the path at SS holds 105 clock-to-Q, 235 hash,
@@ -59,7 +59,7 @@ The findings are listed in the following table.
        at edge 3 and the broadcast at edge 8, against the bound of 9. The
        grant logic is placed at the middle of the south strip.
      - placed timing of nmc_top at SS, latency
-     - open
+     - passed: placed slack +37 ps, latency 8
    * - DR4
      - The ring writes ``HASH_MASK`` = 0x0035 once, and ``ring_rst_n`` is
        then pulsed alone. The ring side's toggle returns to 0, the clk side
@@ -72,7 +72,7 @@ The findings are listed in the following table.
        both resets are asserted together. The answering side follows the
        other side's toggle while in reset (see DR11).
      - reset_ring, reset_clk
-     - open
+     - passed: reset_ring
    * - DR5
      - A fill of node X is accepted at cycle 100 and written at 103. A
        request for X accepted at 101 joins an entry whose read issued at 101
@@ -84,7 +84,7 @@ The findings are listed in the following table.
        write. A request accepted after the fill sees the new line, and an
        earlier one either line.
      - protocol models (make model), fill_order
-     - open
+     - passed: models and fill_order run
    * - DR6
      - BIST is started in bank 2 under traffic. Lanes registered up to two
        cycles later either allocate entries that are read after the March
@@ -95,7 +95,7 @@ The findings are listed in the following table.
        port, waits for all credits and an empty fill and spill path, and
        then raises ``bist_start``. Every node is filled again after BIST.
      - mbist
-     - open
+     - passed: mbist run
    * - DR7
      - Lockup latches clocked from the shift clock have no clock in func,
        capture and mbist, so their outputs drive scan inputs that are not
@@ -104,7 +104,7 @@ The findings are listed in the following table.
      - Each lockup latch is clocked from the output of its level's ``clk``
        multiplexer, so it has a clock in every mode.
      - check_setup in every mode (CI flow and signoff --early)
-     - open
+     - passed: CI flow and early sign-off
    * - DR8
      - The fakeram Liberty gives about the same access energy for every
        size, so a bank's SRAMs are analysed at about 14 mW instead of the
@@ -117,7 +117,7 @@ The findings are listed in the following table.
        and the limit is divided as 2.0% for the top and 0.4% for a bank. The
        20 um bump pads are modelled as source points on the M9 straps.
      - signoff ir at each level and the shift-mode drop script
-     - open
+     - open: bank drop 0.293% of 0.4%; top not yet run
    * - DR9
      - If the tree builder puts the bank and SRAM clock pins on a separate
        macro tree, an SRAM can be clocked about 150 ps early and a bank's
@@ -129,7 +129,7 @@ The findings are listed in the following table.
        that are earlier by the bank's insertion delay, and the SRAM clock
        pins join the register tree.
      - flat timing and skew script
-     - open
+     - open: flat clk skew 393 ps before the bank taps
    * - DR10
      - A word with a stuck bit that is read every cycle gives one corrected
        read per ``clk`` cycle. A counter that is sampled through a handshake
@@ -138,7 +138,7 @@ The findings are listed in the following table.
      - The counters count at ``clk``, and a capture copies and clears both
        in the same ``clk`` cycle.
      - ecc
-     - open
+     - passed: ecc run
    * - DR11
      - A ring reset arrives in the middle of a transfer to ``clk``. Both
        toggles are 0, a counter capture sets the request to 1, and the clk
@@ -153,7 +153,7 @@ The findings are listed in the following table.
        matches. Only the answering clk side follows the other side's toggle
        while in reset.
      - reset_ring
-     - open
+     - passed: reset_ring
    * - DR12
      - A unit that sends two requests of its own for one node cannot tell
        how many broadcasts will answer them. If the second joins the first
@@ -164,7 +164,7 @@ The findings are listed in the following table.
        its own rays until the broadcast arrives. The testbench's traffic
        generator asserts the rule, and the reference model follows it.
      - merge, workload
-     - open
+     - passed: merge and workload runs
    * - DR13
      - BIST can start while an accepted request still waits in a port
        register for its grant. Its credit is only taken at the grant, so the
@@ -175,7 +175,7 @@ The findings are listed in the following table.
        skid buffer to be empty and no grant to be made. It is checked in the
        same cycle as the credits, after every ready is low.
      - mbist
-     - open
+     - passed: mbist run
    * - DR14
      - The ring has no ready, so a node leaving reset can start parsing in
        the middle of a frame and take a data byte for a header, which could
@@ -185,4 +185,4 @@ The findings are listed in the following table.
        drops every byte, and forwards none, until it has seen an idle cycle.
        Such frames get no answer.
      - reset_ring
-     - open
+     - passed: reset_ring

@@ -4,9 +4,10 @@
 
 CI_OUT      := $(BUILD)/ci
 
-# The top's bench covers the banks too, so mutants are drawn there
+# The top's bench covers the banks too, so mutants and coverage are taken
+# there; coverage joined at RTL freeze
 CI_FUNCTION_nmc_bank ?= lock,design,bench
-CI_FUNCTION_nmc_top  ?= lock,design,bench,mutants
+CI_FUNCTION_nmc_top  ?= lock,design,bench,mutants,coverage
 
 # Each step runs even when an earlier one failed, and the tally decides
 CI_STEPS := ci-function-nmc_bank ci-function-nmc_top ci-flow ci-equiv \

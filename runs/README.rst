@@ -101,3 +101,55 @@ every stage up to ``8_final`` and writes the reports to
 ``insertion.txt``. The picture of a run's placement
 is ``build/nmc_bank/place.png`` (``make picture-nmc_bank``), and the
 equivalence check of its placed netlist is ``make equiv-nmc_bank``.
+
+3 Top runs
+==========
+
+The runs of ``nmc_top`` are listed in the following table. Slacks are the
+flow's own at the slow corner with 5% derates, on placement estimates up to
+the clock tree and on global routes after it, unless the sign-off groups
+are named. Hold is the worst of the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Hold cells
+     - Overflow at global route
+     - DRC markers
+   * - `nmc_top_place_01 <nmc_top_place_01.rst>`_
+     - detailed placement
+     - +37.0
+     - +4.3 (ideal clocks)
+     - none
+     - 74 edges over 75% of the tracks, none full
+     - not routed
+   * - `nmc_top_clock_01 <nmc_top_clock_01.rst>`_
+     - clock tree
+     - +1.5
+     - -89.3
+     - 6,041 (limit reached)
+     - not routed
+     - not routed
+   * - `nmc_top_clock_02 <nmc_top_clock_02.rst>`_
+     - clock tree
+     - -97.7 (``u_bank3/scan_in``)
+     - -200.1 (``u_bank3/scan_in``)
+     - 2,742
+     - not routed
+     - not routed
+   * - `nmc_top_route_01 <nmc_top_route_01.rst>`_
+     - detailed routing, fill, GDS
+     - -89.1 (``u_bank3/scan_in``)
+     - -202.0 (``u_bank3/scan_in``)
+     - 4,785
+     - 449 edges over 75% of the tracks, none full
+     - 0
+
+The top's figures come from ``make route-nmc_top final-nmc_top
+gds-nmc_top`` with 8 threads, which writes the reports to
+``build/nmc_top/reports``. The bank's views are read from its build folder
+and must exist first (``make views-nmc_bank gds-nmc_bank``).

@@ -38,8 +38,8 @@ load_ff   = 10
 
 [files]
 synth = "build/synth/nmc_top/synth.v"
-def   = "build/nmc_top/6_final.def"
-gds   = "build/nmc_top/6_final.gds"
+def   = "build/nmc_top/8_final.def"
+gds   = "build/nmc_top/nmc_top.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -58,9 +58,11 @@ model = "model/sram/fakeram_256x128.v"
 name  = "fakeram_256x64"
 model = "model/sram/fakeram_256x64.v"
 
+# The bank's abstract covers its edge pins with its obstructions. The top is
+# routed to a copy with each signal pin cut out of them, which stands here too.
 [[macro]]
 name = "nmc_bank"
-lef  = "build/nmc_bank/nmc_bank.lef"
+lef  = "build/nmc_top/nmc_bank.route.lef"
 gds  = "build/nmc_bank/nmc_bank.gds"
 lib  = { slow = "build/nmc_bank/nmc_bank_slow.lib", typical = "build/nmc_bank/nmc_bank_typical.lib", fast = "build/nmc_bank/nmc_bank_fast.lib" }
 
@@ -129,8 +131,8 @@ reason = "BIST status levels returned to the ring node"
 # Power
 # -----------------------------------------------------------------------------
 
-# Bump sources come from flow/nmc_top/bumps.toml. The SRAM Liberty charges
-# 1.345 pJ on each clock edge, about 2.7 mW at 1 GHz, already above the 2 mW
-# that the specification gives a 256x32 SRAM, so no power is added until a
-# power report at the workload shows otherwise:
+# Bump sources come from flow/nmc_top/bumps.toml. The sign-off power report
+# of the routed top at the workload (typical corner) gives each spill SRAM
+# 2.83 mW, 2.70 mW of it internal, which is above the 2 mW that the
+# specification gives a 256x32 SRAM, so none is added:
 # macro_mw.fakeram7_256x32 = 0.0

@@ -128,15 +128,36 @@ proc bits {name first count} {
     return $names
 }
 
+# Track offset, pitch and least width of each pin layer across its tracks.
+# Pins sit on a track at a width of the layer's width table, or the router
+# reaches them only through vias that collide along the edge.
+set pin_tracks {
+    M3 {0.009 0.036 0.018}
+    M4 {0.012 0.048 0.024}
+    M5 {0.012 0.048 0.024}
+    M6 {0.016 0.064 0.032}
+}
+
+proc pin_size {layer side} {
+    set width [lindex [dict get $::pin_tracks $layer] 2]
+    expr {$side in {south north} ? [list $width 0.084] : [list 0.084 $width]}
+}
+
+proc on_track {layer value} {
+    lassign [dict get $::pin_tracks $layer] offset pitch
+    expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
 # A row of pins along one edge, centred on a point, in the given order
 proc pin_row {names side layer pitch centre} {
-    set start [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+    set start [on_track $layer [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]]
+    set size [pin_size $layer $side]
     foreach name $names {
         switch $side {
-            south { set location [list $start 0.042];                             set size {0.024 0.084} }
-            north { set location [list $start [expr {$::die_height - 0.042}]];   set size {0.024 0.084} }
-            west  { set location [list 0.042 $start];                             set size {0.084 0.024} }
-            east  { set location [list [expr {$::die_width - 0.042}] $start];    set size {0.084 0.024} }
+            south { set location [list $start 0.042] }
+            north { set location [list $start [expr {$::die_height - 0.042}]] }
+            west  { set location [list 0.042 $start] }
+            east  { set location [list [expr {$::die_width - 0.042}] $start] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         set start [expr {$start + $pitch}]
@@ -157,7 +178,7 @@ for {set index 0} {$index < 4} {incr index} {
         set layer [$shape getTechLayer]
         foreach bterm [$net getBTerms] {
             place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-                -location [list $x 0.042] -pin_size {0.024 0.084}
+                -location [list $x 0.042] -pin_size [pin_size [$layer getName] south]
             lappend xs $x
         }
     }

@@ -6,7 +6,7 @@ set level     nmc_top
 set build_dir build/nmc_top
 set netlist   build/synth/nmc_top/synth.v
 set sdc_file  constraints/nmc_top/flow.sdc
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # -----------------------------------------------------------------------------
 # Libraries
@@ -26,34 +26,21 @@ set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* D
 # Bank views
 # -----------------------------------------------------------------------------
 
-# The bank's own abstract once it is laid out, else the provisional one that
-# scripts/nmc_top_bank_abstract.py writes from the bank's floorplan
-set bank_lef build/nmc_bank/nmc_bank.lef
-if {![file exists $bank_lef]} {
+# The bank's own abstract and timing views once it is laid out, else the
+# provisional abstract that scripts/nmc_top_bank_abstract.py writes from the
+# bank's floorplan, with no timing view. The bank's abstract covers its edge
+# pins with its obstructions, so the top routes to a copy with the pins cut
+# out (scripts/nmc_top_bank_route_lef.py).
+set bank_lef $build_dir/nmc_bank.route.lef
+if {![file exists build/nmc_bank/nmc_bank.lef]} {
     set bank_lef $build_dir/nmc_bank.provisional.lef
 }
-set bank_libs {slow build/nmc_bank/nmc_bank_slow.lib fast build/nmc_bank/nmc_bank_fast.lib}
-
-# The bank is no kit macro, so the common stages do not read its views. Its
-# abstract is read just before the netlist is linked, and its timing views,
-# where they exist, just before the netlist or a stage's database is loaded.
-proc read_bank_views {} {
-    if {![info exists ::corners]} return
-    foreach {corner lib} $::bank_libs {
-        if {[file exists $lib]} { read_liberty -corner $corner $lib }
-    }
-}
-if {[info commands ::link_design_kit] eq ""} {
-    rename ::link_design ::link_design_kit
-    proc ::link_design {args} {
-        read_lef $::bank_lef
-        read_bank_views
-        ::link_design_kit {*}$args
-    }
-    rename ::read_db ::read_db_kit
-    proc ::read_db {args} {
-        read_bank_views
-        ::read_db_kit {*}$args
+set extra_lefs [list $bank_lef]
+set extra_libs {}
+foreach corner {slow typical fast} {
+    set lib build/nmc_bank/nmc_bank_$corner.lib
+    if {[file exists $lib]} {
+        dict set extra_libs $corner [list $lib]
     }
 }
 
@@ -81,12 +68,12 @@ set bus_height [expr {525 / 0.75 / (1.0 / 0.048 + 1.0 / 0.064)}]
 set strip_rows [expr {int(ceil($bus_height / $row_height)) + 10}]
 set strip_height [expr {$strip_rows * $row_height}]
 
-# Bank origins lie on a 0.144 um grid, which is common to the M3 and M5
-# tracks, so that the bank's pins meet the top's tracks.
+# Bank origins lie on a 0.144 um grid in x and y, which is common to the
+# tracks of M3 to M5 both ways, so that the bank's pins meet the top's tracks.
 set bank_pitch [expr {floor(($bank_width + $channel_max) / 0.144) * 0.144}]
 set channel    [expr {$bank_pitch - $bank_width}]
 set bank_x     [expr {ceil(($west_width + $edge_gap) / 0.144) * 0.144}]
-set bank_y     $strip_height
+set bank_y     [expr {ceil($strip_height / 0.144) * 0.144}]
 
 set die_width  [expr {ceil(($bank_x + 3 * $bank_pitch + $bank_width + $edge_gap + $east_width) / $site_width) * $site_width}]
 set die_height [expr {2 * $strip_height + $bank_height}]
@@ -103,5 +90,14 @@ set macro_halo     2.0
 # -----------------------------------------------------------------------------
 
 set place_density  0.60
-set hold_margin    10
+set hold_margin    5
 set setup_margin   0
+set repair_after_timing 1
+
+# Every input port needs some 30 ps of hold padding, since its budget counts
+# from the mean clock arrival with derates on either side. The kit's hold
+# buffers give two to three times the delay of a BUFx2 in the same area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Ports are buffered in the stitch stage, ahead of the detailed placement
+set port_buffers {}

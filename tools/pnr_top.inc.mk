@@ -3,19 +3,27 @@
 # =============================================================================
 
 TOP_DIR     := $(BUILD)/nmc_top
-TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -exit
+TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -threads $(THREADS) -exit
 TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc_top/setup.tcl
 
 # The bank's floorplan gives the provisional abstract its outline and pins
 # until the bank's own LEF exists
 BANK_FLOORPLAN := $(wildcard $(BUILD)/nmc_bank/1_floorplan.def)
+BANK_VIEWS     := $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef $(BUILD)/nmc_bank/nmc_bank_*.lib)
 
 $(TOP_DIR)/nmc_bank.provisional.lef: scripts/nmc_top_bank_abstract.py doc/interface.rst $(BANK_FLOORPLAN)
 	@mkdir -p $(@D)
 	python3 scripts/nmc_top_bank_abstract.py $(if $(BANK_FLOORPLAN),--def $(BANK_FLOORPLAN)) \
 	    --output $@ --liberty $(TOP_DIR)/nmc_bank.provisional.lib
 
-$(TOP_DIR)/1_floorplan.odb: $(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef $(TOP_FLOW) \
+# The router's copy of the bank's own abstract, with the pins reachable
+$(TOP_DIR)/nmc_bank.route.lef: scripts/nmc_top_bank_route_lef.py $(BUILD)/nmc_bank/nmc_bank.lef $(BUILD)/nmc_bank/8_final.def
+	@mkdir -p $(@D)
+	python3 scripts/nmc_top_bank_route_lef.py --lef $(BUILD)/nmc_bank/nmc_bank.lef \
+	    --def $(BUILD)/nmc_bank/8_final.def --output $@
+
+$(TOP_DIR)/1_floorplan.odb: $(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef \
+        $(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef) $(BANK_VIEWS) $(TOP_FLOW) \
         flow/lib/floorplan.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl
 	$(TOP_LAYOUT) flow/lib/floorplan.tcl > $(TOP_DIR)/1_floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/1_floorplan.log; exit 1; }
 
@@ -31,8 +39,36 @@ $(TOP_DIR)/4_scan_stitch.odb: $(TOP_DIR)/3_place_global.odb flow/nmc_top/scan_st
 $(TOP_DIR)/5_place_detail.odb: $(TOP_DIR)/4_scan_stitch.odb flow/lib/place_detail.tcl
 	$(TOP_LAYOUT) flow/lib/place_detail.tcl > $(TOP_DIR)/5_place_detail.log 2>&1 || { tail -20 $(TOP_DIR)/5_place_detail.log; exit 1; }
 
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place_detail.odb flow/lib/cts.tcl flow/nmc_top/clock.tcl
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place_detail.odb flow/lib/cts.tcl flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl \
+        $(wildcard $(BUILD)/nmc_bank/insertion.txt)
 	$(TOP_LAYOUT) flow/lib/cts.tcl > $(TOP_DIR)/6_cts.log 2>&1 || { tail -20 $(TOP_DIR)/6_cts.log; exit 1; }
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb flow/lib/route.tcl
+	$(TOP_LAYOUT) flow/lib/route.tcl > $(TOP_DIR)/7_route.log 2>&1 || { tail -20 $(TOP_DIR)/7_route.log; exit 1; }
+
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_route.odb flow/lib/final.tcl
+	$(TOP_LAYOUT) flow/lib/final.tcl > $(TOP_DIR)/8_final.log 2>&1 || { tail -20 $(TOP_DIR)/8_final.log; exit 1; }
+
+# The banks' cells come from the bank's own GDS. The spill SRAMs have no
+# layout in the kit and stay empty.
+TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_DIR)/nmc_bank.route.lef
+TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    $(BUILD)/nmc_bank/nmc_bank.gds
+
+$(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/8_final.odb flow/lib/gds.py $(BUILD)/nmc_bank/nmc_bank.gds
+	$(PYTHON_EXE) flow/lib/gds.py --def $(TOP_DIR)/8_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
+	    --allow-empty 'fakeram*' --output $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/gds.log
+
+# Picture of the routed top
+$(TOP_DIR)/final.png: $(TOP_DIR)/8_final.odb flow/lib/picture.tcl
+	cd $(TOP_DIR) && PICTURE_DEF=8_final.def PICTURE_PNG=final.png \
+	    PICTURE_LEFS="$(CURDIR)/$(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef,$(TOP_DIR)/nmc_bank.provisional.lef)" \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    $(CURDIR)/flow/lib/picture.tcl > final_picture.log 2>&1
 
 # Strip utilization, timing in each sign-off mode and the grid's own drop
 .PHONY: reports-nmc_top
@@ -50,8 +86,11 @@ reports-nmc_top: $(TOP_DIR)/5_place_detail.odb
 bumps-nmc_top: $(TOP_DIR)/1_floorplan.odb flow/nmc_top/bumps.tcl
 	$(TOP_LAYOUT) flow/nmc_top/bumps.tcl > $(TOP_DIR)/bumps.log 2>&1 || { tail -20 $(TOP_DIR)/bumps.log; exit 1; }
 
-.PHONY: floorplan-nmc_top place_global-nmc_top place-nmc_top cts-nmc_top
+.PHONY: floorplan-nmc_top place_global-nmc_top place-nmc_top cts-nmc_top route-nmc_top final-nmc_top gds-nmc_top
 floorplan-nmc_top: $(TOP_DIR)/1_floorplan.odb
 place_global-nmc_top: $(TOP_DIR)/3_place_global.odb
 place-nmc_top: $(TOP_DIR)/5_place_detail.odb
 cts-nmc_top: $(TOP_DIR)/6_cts.odb
+route-nmc_top: $(TOP_DIR)/7_route.odb
+final-nmc_top: $(TOP_DIR)/8_final.odb $(TOP_DIR)/final.png
+gds-nmc_top: $(TOP_DIR)/nmc_top.gds

@@ -3,10 +3,11 @@
 # =============================================================================
 
 # The pictures in doc/img are generated from each level's layout picture
-DOC_PICTURE_WIDTH := 260
-
 .PHONY: doc-pictures
-doc-pictures: doc/img/nmc_bank.png
+doc-pictures: doc/img/nmc_bank.png doc/img/nmc_top.png
 
-doc/img/%.png: $(BUILD)/%/place.png
-	convert $< -resize $(DOC_PICTURE_WIDTH)x $@
+doc/img/nmc_bank.png: $(BUILD)/nmc_bank/place.png
+	convert $< -resize 260x $@
+
+doc/img/nmc_top.png: $(BUILD)/nmc_top/final.png
+	convert $< -resize 520x $@

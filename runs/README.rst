@@ -90,6 +90,14 @@ the cell area with the SRAMs, and the share is that of the core.
      - 0.0999
      - 0
      - 10,783 (57%)
+   * - `nmc_bank-09 <nmc_bank-09.rst>`_
+     - whole sign-off, PASS
+     - 0.0 (sign-off, worst +36.6)
+     - 0.0
+     - +11.4 (sign-off)
+     - 0.0999
+     - 0
+     - 10,783 (57%)
 
 2 Reproduction
 ==============

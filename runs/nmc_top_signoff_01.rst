@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run record nmc_top_signoff_01: partial sign-off
-=============================================
+===============================================
 
 The routed and filled top of run nmc_top_route_01 was given to the
 sign-off's layout, timing, crossing and level groups

@@ -19,7 +19,7 @@ top holds the four banks as black boxes, which count as cells of no area.
      - Cells
      - Registers
      - Area (um2)
-     - Estimate of gatesyn
+     - Estimate of synthesis
    * - ``nmc_bank``
      - 19,366
      - 3,766

@@ -20,7 +20,7 @@ Logic cells leave out buffers, ties and the SRAM or bank instances.
      - Registers
      - Area (um2)
      - SLVT share
-     - Estimate of gatesyn
+     - Estimate of synthesis
    * - ``nmc_bank``
      - 24,429
      - 24,424

@@ -69,7 +69,7 @@ var
   fills       : array [slot_t] of fill_rec;
 
 -- =============================================================================
--- helpers
+-- shared functions
 -- =============================================================================
 
 function holders (u : unit_t; n : node_t) : 0 .. UNITS * DEPTH;

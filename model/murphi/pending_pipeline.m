@@ -91,7 +91,7 @@ var
   sramVersion : array [node_t] of version_t;
 
 -- =============================================================================
--- helpers
+-- shared functions
 -- =============================================================================
 
 -- Request choice c holds one digit per unit, NODES meaning no request.

@@ -22,32 +22,30 @@ $(TOP_DIR)/nmc_bank.route.lef: scripts/nmc_top_bank_route_lef.py $(BUILD)/nmc_ba
 	python3 scripts/nmc_top_bank_route_lef.py --lef $(BUILD)/nmc_bank/nmc_bank.lef \
 	    --def $(BUILD)/nmc_bank/8_final.def --output $@
 
-$(TOP_DIR)/1_floorplan.odb: $(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef \
-        $(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef) $(BANK_VIEWS) $(TOP_FLOW) \
-        flow/lib/floorplan.tcl flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl
-	$(TOP_LAYOUT) flow/lib/floorplan.tcl > $(TOP_DIR)/1_floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/1_floorplan.log; exit 1; }
+# $(call top_stage,STAGE,INPUTS,SCRIPT,READS): the stage is redone when the
+# content of its inputs, its script, what it reads or the constraints change
+define top_stage
+$(TOP_DIR)/$(1).sha: $(2) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(TOP_FLOW) $(3) $(4) \
+	    $$(wildcard constraints/nmc_top/*.sdc),$(1) | $(THREADS) | $$(pnr_version))
 
-$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb flow/lib/scan_swap.tcl
-	$(TOP_LAYOUT) flow/lib/scan_swap.tcl > $(TOP_DIR)/2_scan_swap.log 2>&1 || { tail -20 $(TOP_DIR)/2_scan_swap.log; exit 1; }
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha
+	$$(TOP_LAYOUT) $(3) > $(TOP_DIR)/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
 
-$(TOP_DIR)/3_place_global.odb: $(TOP_DIR)/2_scan_swap.odb flow/lib/place_global.tcl
-	$(TOP_LAYOUT) flow/lib/place_global.tcl > $(TOP_DIR)/3_place_global.log 2>&1 || { tail -20 $(TOP_DIR)/3_place_global.log; exit 1; }
+.PRECIOUS: $(TOP_DIR)/$(1).sha $(TOP_DIR)/$(1).odb
+endef
 
-$(TOP_DIR)/4_scan_stitch.odb: $(TOP_DIR)/3_place_global.odb flow/nmc_top/scan_stitch.tcl
-	$(TOP_LAYOUT) flow/nmc_top/scan_stitch.tcl > $(TOP_DIR)/4_scan_stitch.log 2>&1 || { tail -20 $(TOP_DIR)/4_scan_stitch.log; exit 1; }
-
-$(TOP_DIR)/5_place_detail.odb: $(TOP_DIR)/4_scan_stitch.odb flow/lib/place_detail.tcl
-	$(TOP_LAYOUT) flow/lib/place_detail.tcl > $(TOP_DIR)/5_place_detail.log 2>&1 || { tail -20 $(TOP_DIR)/5_place_detail.log; exit 1; }
-
-$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place_detail.odb flow/lib/cts.tcl flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl \
-        $(wildcard $(BUILD)/nmc_bank/insertion.txt)
-	$(TOP_LAYOUT) flow/lib/cts.tcl > $(TOP_DIR)/6_cts.log 2>&1 || { tail -20 $(TOP_DIR)/6_cts.log; exit 1; }
-
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb flow/lib/route.tcl
-	$(TOP_LAYOUT) flow/lib/route.tcl > $(TOP_DIR)/7_route.log 2>&1 || { tail -20 $(TOP_DIR)/7_route.log; exit 1; }
-
-$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_route.odb flow/lib/final.tcl
-	$(TOP_LAYOUT) flow/lib/final.tcl > $(TOP_DIR)/8_final.log 2>&1 || { tail -20 $(TOP_DIR)/8_final.log; exit 1; }
+$(eval $(call top_stage,1_floorplan,$(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef \
+    $(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef) $(BANK_VIEWS),flow/lib/floorplan.tcl,\
+    flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl))
+$(eval $(call top_stage,2_scan_swap,$(TOP_DIR)/1_floorplan.odb,flow/lib/scan_swap.tcl))
+$(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place_global.tcl))
+$(eval $(call top_stage,4_scan_stitch,$(TOP_DIR)/3_place_global.odb,flow/nmc_top/scan_stitch.tcl))
+$(eval $(call top_stage,5_place_detail,$(TOP_DIR)/4_scan_stitch.odb,flow/lib/place_detail.tcl))
+$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(wildcard $(BUILD)/nmc_bank/insertion.txt),flow/lib/cts.tcl,\
+    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
+$(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
+$(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
 # layout in the kit and stay empty.

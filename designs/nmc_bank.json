@@ -41,7 +41,7 @@
     },
     {
       "port": "shift_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],

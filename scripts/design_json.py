@@ -15,7 +15,7 @@ plus = ["+test=workload","+test=fill_rate","+test=latency","+test=merge","+test=
         "+test=spill","+test=ecc","+test=ring","+test=mbist","+test=reset_clk","+test=reset_ring"]
 def clocks(shift):
     c=[{"port":"clk","period_ns":1.0,"target_ns":1.0},{"port":"ring_clk","period_ns":10.0,"target_ns":10.0}]
-    for s in shift: c.append({"port":s,"period_ns":None,"target_ns":5.0})
+    for s in shift: c.append({"port":s,"period_ns":5.0,"target_ns":5.0})
     return c
 base = {"inc": [], "reset": {"port":"rst_n","active":"low","sync":False},
         "more_resets":[{"port":"ring_rst_n","active":"low","sync":False}],

@@ -26,10 +26,10 @@ module nmc_tb;
   localparam int MAY_DROP    = 1;
   localparam int MUST_DROP   = 2;
 
-  localparam int BIST_NONE    = 0;
-  localparam int BIST_RUNNING = 1;
-  localparam int BIST_PASSED  = 2;
-  localparam int BIST_UNKNOWN = 3;
+  localparam int BIST_NONE     = 0;
+  localparam int BIST_RUNNING  = 1;
+  localparam int BIST_FINISHED = 2;
+  localparam int BIST_UNKNOWN  = 3;
 
   localparam int GEN_OFF      = 0;
   localparam int GEN_RANDOM   = 1;
@@ -45,9 +45,10 @@ module nmc_tb;
 
   bit          trace = 1'b0;
 
-  logic        clk        = 1'b0;
-  logic        ring_clk   = 1'b0;
-  bit          clk_enable = 1'b1;
+  logic        clk         = 1'b0;
+  logic        ring_clk    = 1'b0;
+  bit          clk_enable  = 1'b1;
+  bit          ring_enable = 1'b1;
 
   // ===========================================================================
   // Design under test
@@ -237,6 +238,10 @@ module nmc_tb;
   bit     bist_wiped       = 1'b0;
   longint bist_reopen_edge = -1;
   int     bist_phase       = BIST_NONE;
+
+  // Failing SRAMs of the current and of the previous BIST run
+  bit [4:0] bist_failing [RING_NODES] = '{default: '0};
+  bit [4:0] bist_failed  [RING_NODES] = '{default: '0};
 
   bit     withdraw_requests = 1'b0;
   bit     withdraw_spills   = 1'b0;
@@ -763,12 +768,23 @@ module nmc_tb;
     end else if (landing > pend_uncertain_until[node]) begin
       if (value[0]) fail($sformatf("node %0d STATUS %04h: pending high without a transfer", node, value));
     end
-    if (value[3] || failing != '0) fail($sformatf("node %0d STATUS %04h: BIST failure", node, value));
+    if (value[3] != (failing != '0))
+      fail($sformatf("node %0d STATUS %04h: failed flag is not the OR of the failing SRAMs", node, value));
+    if (!value[2] && failing != '0)
+      fail($sformatf("node %0d STATUS %04h: failing SRAMs shown before BIST is done", node, value));
     if (value[1] && value[2]) fail($sformatf("node %0d STATUS %04h: BIST busy and done at once", node, value));
     case (bist_phase)
-      BIST_NONE:   if (value[2:1] != 2'b00) fail($sformatf("node %0d STATUS %04h: BIST busy or done without a run", node, value));
-      BIST_PASSED: if (value[2:1] != 2'b10) fail($sformatf("node %0d STATUS %04h: BIST not done", node, value));
-      default: ;
+      BIST_NONE:
+        if (value[2:1] != 2'b00) fail($sformatf("node %0d STATUS %04h: BIST busy or done without a run", node, value));
+      BIST_FINISHED: begin
+        if (value[2:1] != 2'b10) fail($sformatf("node %0d STATUS %04h: BIST not done", node, value));
+        if (failing != bist_failing[node])
+          fail($sformatf("node %0d STATUS %04h: failing SRAMs %05b, expected %05b", node, value, failing,
+                         bist_failing[node]));
+      end
+      default:
+        if ((failing & ~(bist_failing[node] | bist_failed[node])) != '0)
+          fail($sformatf("node %0d STATUS %04h: failing SRAMs %05b, no fault planted there", node, value, failing));
     endcase
   endfunction
 
@@ -1012,6 +1028,54 @@ module nmc_tb;
   endtask
 
   // ===========================================================================
+  // Scan
+  // ===========================================================================
+  // Pulses the shift clock of one level three times at 5 ns, where level
+  // BANKS is the top. While a bank's shift clock is high its lockup latches
+  // are closed, so scan_out must hold whatever scan_in does, as long as
+  // every other shift clock is low and its latches pass.
+  task automatic shift_pulses(input int level);
+    logic [7:0] held;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      if (level < BANKS) shift_clk_bank[level] = 1'b1;
+      else shift_clk_top = 1'b1;
+      #(0.25);
+      held = scan_out;
+      for (int step = 0; step < 8; step++) begin
+        scan_in = (step % 2 == 0) ? ~scan_in : 8'(rng.next());
+        #(0.25);
+        if (level < BANKS && scan_out !== held)
+          fail($sformatf("scan_out %02h moves to %02h while shift_clk_b%0d is high", held, scan_out, level));
+      end
+      #(0.25);
+      if (level < BANKS) shift_clk_bank[level] = 1'b0;
+      else shift_clk_top = 1'b0;
+      #(2.5);
+    end
+  endtask
+
+  // Runs before the power-up reset with clk and ring_clk stopped low, since
+  // scan_en may change only while every clock is low. The shift clocks
+  // clock every register, so the block must be reset afterwards.
+  task automatic check_scan_hold();
+    clk_enable  = 1'b0;
+    ring_enable = 1'b0;
+    wait (clk === 1'b0 && ring_clk === 1'b0);
+    test_mode = 1'b1;
+    #(1.0);
+    scan_en = 1'b1;
+    #(1.0);
+    for (int level = 0; level <= BANKS; level++) shift_pulses(level);
+    scan_en = 1'b0;
+    #(1.0);
+    test_mode = 1'b0;
+    scan_in   = '0;
+    #(1.0);
+    clk_enable  = 1'b1;
+    ring_enable = 1'b1;
+  endtask
+
+  // ===========================================================================
   // Rate measurement
   // ===========================================================================
   task automatic measure_broadcasts(input int window, output int per_kcycle);
@@ -1231,6 +1295,26 @@ module nmc_tb;
     settle();
   endtask
 
+  // After a reset the table is empty and its reads start at entry 0. A
+  // stream of fills to other nodes of the bank holds the reads back while
+  // 43 requests for new nodes fill the table from both ends. A gap in the
+  // fills lets a few reads through, and eight more requests then land
+  // four lanes at a time on the lowest entries and on the one left free.
+  task automatic held_table(input int bank, input int gap);
+    int     nodes [$];
+    longint at;
+    settle();
+    pulse_clk_reset();
+    wait_cycles(20);
+    distinct_nodes(55, nodes, bank);
+    at = cycle + 4;
+    for (int i = 0; i < 40; i++) fill_at(nodes[51 + i % 4], rng.line(), at + i);
+    for (int i = 0; i < 40; i++) fill_at(nodes[51 + i % 4], rng.line(), at + 40 + gap + i);
+    for (int i = 0; i < 43; i++) request_at(i % UNITS, nodes[i], at + 4);
+    for (int i = 43; i < 51; i++) request_at(i % UNITS, nodes[i], at + 60);
+    settle();
+  endtask
+
   task automatic test_credits();
     int baseline;
     int recovered;
@@ -1272,6 +1356,11 @@ module nmc_tb;
     for (int i = 0; i < 3; i++) req_pool.push_back(node_in_bank(3));
     wait_cycles(1500);
     stop_traffic();
+    settle();
+
+    // Table filled while fills hold the reads back, then a gap in the fills
+    // of a few reads, which frees the lowest entries, and more requests
+    for (int gap = 2; gap <= 13; gap++) held_table(gap % BANKS, gap);
     settle();
 
     set_units(1'b0);
@@ -1397,7 +1486,6 @@ module nmc_tb;
     int        corrected;
     int        uncorrectable;
     int        nodes [$];
-    int        check_banks [2];
     bit [15:0] value;
     longint    reads_before [BANKS];
     longint    total [BANKS];
@@ -1407,7 +1495,6 @@ module nmc_tb;
     set_units(1'b1);
     bank  = seed % BANKS;
     other = (bank + 2) % BANKS;
-    check_banks = '{bank, other};
     for (int b = 0; b < BANKS; b++) begin
       capture_counters(b, corrected, uncorrectable);
       if (corrected != 0 || uncorrectable != 0)
@@ -1441,8 +1528,7 @@ module nmc_tb;
 
     // Counter saturation, with one read per bank and cycle
     // Bank other holds uncorrectable lines and the rest correctable ones.
-    // Bank and other go uncaptured for more than 65,535 reads, while the
-    // two remaining banks are captured again and again during the reads.
+    // No bank is captured for more than 65,535 reads.
     for (int b = 0; b < BANKS; b++) ring_write(b + 1, 2, (b == other) ? 16'h3 : 16'h1);
     for (int b = 0; b < BANKS; b++) wait_transfer(b + 1);
     fill_all();
@@ -1459,60 +1545,51 @@ module nmc_tb;
     pool_all();
     bank_affinity = 1'b1;
     req_mode      = GEN_RANDOM;
-    while (ecc_reads[bank][CORRECTED] - reads_before[bank] < SATURATE_READS ||
-           ecc_reads[other][UNCORRECTABLE] - unc_before < SATURATE_READS) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (b == bank || b == other) continue;
-        capture_counters(b, corrected, uncorrectable);
-        total[b] += corrected;
-        if (uncorrectable != 0) fail($sformatf("bank %0d: %0d uncorrectable reads counted", b, uncorrectable));
-      end
-    end
+    while (ecc_reads[other][UNCORRECTABLE] - unc_before < SATURATE_READS) wait_ring(20);
+    for (int b = 0; b < BANKS; b++)
+      while (b != other && ecc_reads[b][CORRECTED] - reads_before[b] < SATURATE_READS) wait_ring(20);
     stop_traffic();
     settle();
-    $display("INFO bank %0d: %0d correctable reads, bank %0d: %0d uncorrectable reads between two captures", bank,
-             ecc_reads[bank][CORRECTED] - reads_before[bank], other, ecc_reads[other][UNCORRECTABLE] - unc_before);
+    for (int b = 0; b < BANKS; b++)
+      if (b == other)
+        $display("INFO bank %0d: %0d uncorrectable reads between two captures", b, ecc_reads[b][UNCORRECTABLE] - unc_before);
+      else
+        $display("INFO bank %0d: %0d correctable reads between two captures", b, ecc_reads[b][CORRECTED] - reads_before[b]);
     for (int b = 0; b < BANKS; b++) begin
       capture_counters(b, corrected, uncorrectable);
-      total[b] += corrected;
-      if (b == bank) begin
-        if (corrected != 16'hFFFF || uncorrectable != 0)
-          fail($sformatf("bank %0d counters %04h and %04h, expected FFFF and 0000", b, corrected, uncorrectable));
-      end else if (b == other) begin
+      if (b == other) begin
         if (corrected != 0 || uncorrectable != 16'hFFFF)
           fail($sformatf("bank %0d counters %04h and %04h, expected 0000 and FFFF", b, corrected, uncorrectable));
       end else begin
-        if (uncorrectable != 0) fail($sformatf("bank %0d: %0d uncorrectable reads counted", b, uncorrectable));
-        check_ecc_total(b, total[b], ecc_reads[b][CORRECTED] - reads_before[b]);
+        if (corrected != 16'hFFFF || uncorrectable != 0)
+          fail($sformatf("bank %0d counters %04h and %04h, expected FFFF and 0000", b, corrected, uncorrectable));
       end
     end
 
-    // Captures during reads for the two saturated banks
+    // Captures during reads in every bank
     ring_write_wait(other + 1, 2, 16'h1);
     for (int n = 0; n < NODES; n++) if (model.bank_of(n) == other) fill_random(n);
     settle();
     ring_write_wait(other + 1, 2, 16'h0);
-    foreach (check_banks[i]) begin
-      capture_counters(check_banks[i], corrected, uncorrectable);
-      reads_before[check_banks[i]] = ecc_reads[check_banks[i]][CORRECTED];
-      total[check_banks[i]]        = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      capture_counters(b, corrected, uncorrectable);
+      reads_before[b] = ecc_reads[b][CORRECTED];
+      total[b]        = 0;
     end
     req_mode = GEN_RANDOM;
     wait_cycles(100);
-    repeat (2)
-      foreach (check_banks[i]) begin
-        capture_counters(check_banks[i], corrected, uncorrectable);
-        total[check_banks[i]] += corrected;
-        if (uncorrectable != 0)
-          fail($sformatf("bank %0d: %0d uncorrectable reads counted", check_banks[i], uncorrectable));
+    repeat (4)
+      for (int b = 0; b < BANKS; b++) begin
+        capture_counters(b, corrected, uncorrectable);
+        total[b] += corrected;
+        if (uncorrectable != 0) fail($sformatf("bank %0d: %0d uncorrectable reads counted", b, uncorrectable));
       end
     stop_traffic();
     settle();
-    foreach (check_banks[i]) begin
-      capture_counters(check_banks[i], corrected, uncorrectable);
-      total[check_banks[i]] += corrected;
-      check_ecc_total(check_banks[i], total[check_banks[i]],
-                      ecc_reads[check_banks[i]][CORRECTED] - reads_before[check_banks[i]]);
+    for (int b = 0; b < BANKS; b++) begin
+      capture_counters(b, corrected, uncorrectable);
+      total[b] += corrected;
+      check_ecc_total(b, total[b], ecc_reads[b][CORRECTED] - reads_before[b]);
     end
   endtask
 
@@ -1523,6 +1600,38 @@ module nmc_tb;
     settle();
     foreach (nodes[i]) request_at(i % UNITS, nodes[i], cycle + 2);
     settle();
+  endtask
+
+  // Writes a read-write register and reads it back in a stream of frames
+  // that starts gap ring edges after the write and runs past the
+  // acknowledge. Every read must return the written value, also in the
+  // cycles in which the clk side's answer arrives.
+  task automatic read_back_stream(input int node, input bit [15:0] value, input int gap);
+    bit [63:0] bytes;
+    bit [63:0] expect_bytes;
+    longint    land;
+    int        address;
+    int        ids [$];
+    int        id;
+    int        count;
+    address = (node == 0) ? 1 : 2;
+    bytes   = frame_bytes(1'b1, node, address, value);
+    ring.launch(3, bytes, bytes, '1, MUST_APPEAR, 1, id);
+    ids.push_back(id);
+    land = ring.start_edge(id) + 2 + ring_position(node);
+    model.ring_write(node, address, value, WRITE_ACCEPTED);
+    transfers[node]++;
+    pend_certain_until[node]   = land;
+    pend_uncertain_until[node] = land + PEND_WINDOW;
+    bytes        = frame_bytes(1'b0, node, address, 16'h0);
+    expect_bytes = frame_bytes(1'b0, node, address, value);
+    for (int i = 0; i < 4; i++) begin
+      ring.launch(3, bytes, expect_bytes, '1, MUST_APPEAR, (i == 0) ? gap : 1, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) ring.collect(ids[i], bytes, count);
+    wait_transfer(node);
+    wait_ring(2);
   endtask
 
   task automatic test_ring();
@@ -1581,6 +1690,13 @@ module nmc_tb;
     probe_hash(96);
     ring_write_wait(2, 2, 16'h0);
 
+    // Read-write registers read back in every ring cycle around the
+    // acknowledge, with a value that differs from the last two answers
+    for (int node = 0; node < RING_NODES; node++)
+      for (int gap = 1; gap <= 4; gap++)
+        read_back_stream(node, (node == 0) ? 16'(rng.next()) : 16'(1 + gap % 3), gap);
+    for (int node = 1; node < RING_NODES; node++) ring_write_wait(node, 2, 16'h0);
+
     // Ring traffic during full request and spill traffic
     ring_write_wait(0, 1, 16'h0);
     fill_all();
@@ -1613,6 +1729,22 @@ module nmc_tb;
     stop_traffic();
     settle();
   endtask
+
+  // A stuck bit line in the SRAMs whose instance path holds both parts
+  function automatic void plant_fault(string level, string macro, int bit_index, bit value);
+    fakeram_faults::faults.push_back('{level, macro, bit_index, value});
+    fakeram_faults::revision++;
+  endfunction
+
+  function automatic void clear_faults();
+    fakeram_faults::faults.delete();
+    fakeram_faults::revision++;
+  endfunction
+
+  function automatic void expect_bist(bit [4:0] failing [RING_NODES]);
+    bist_failed  = bist_failing;
+    bist_failing = failing;
+  endfunction
 
   // Starts the BIST over the ring and polls every node until it is done.
   // Ports must shut soon after the transfer and stay shut while any engine
@@ -1667,13 +1799,14 @@ module nmc_tb;
     if (bist_reopen_edge >= 0 && bist_reopen_edge < busy_seen - 150)
       fail($sformatf("a port opened at %0d, BIST still busy at %0d", bist_reopen_edge, busy_seen));
     bist_watch = 1'b0;
-    bist_phase = BIST_PASSED;
+    bist_phase = BIST_FINISHED;
     for (int node = 0; node < RING_NODES; node++) ring_read(node, 3, value);
   endtask
 
   task automatic test_mbist();
     bit [15:0] value;
     int        per_kcycle;
+    check_scan_hold();
     init_block();
     fill_all();
     set_units(1'b0);
@@ -1706,9 +1839,23 @@ module nmc_tb;
     stop_traffic();
     settle();
 
-    // Second run from an idle block, which must clear done while busy
+    // Second run from an idle block, which must clear done while busy,
+    // with a stuck bit line planted in one SRAM of each level. Every node
+    // must report its own SRAM alone.
     for (int u = 0; u < UNITS; u++) spill_at(u, 1'b0, rng.next(), 0);
     settle();
+    plant_fault("g_spill[2]", "u_macro", 17, 1'b1);
+    plant_fault("u_bank0", "g_data[3]", 0, 1'b0);
+    plant_fault("u_bank1", "u_check", 35, 1'b1);
+    plant_fault("u_bank2", "g_data[0]", 96, 1'b0);
+    plant_fault("u_bank3", "g_data[1]", 127, 1'b1);
+    expect_bist('{5'b00100, 5'b01000, 5'b10000, 5'b00001, 5'b00010});
+    run_bist();
+    settle();
+    clear_faults();
+
+    // Third run without faults, which must clear every result
+    expect_bist('{default: '0});
     run_bist();
     settle();
     for (int u = 0; u < UNITS; u++) spill_at(u, 1'b1, 32'h0, 0);
@@ -1754,58 +1901,61 @@ module nmc_tb;
     foreach (sample[i]) request_at(i % UNITS, sample[i], 0);
     settle();
 
-    // ERR_INJECT write hit by rst_n alone
+    // ERR_INJECT write hit by rst_n alone, in each bank
     // The read-back must give the injection in force, which a line filled
     // afterwards shows in the corrected count of one read.
-    bank    = seed % BANKS;
-    dropped = 0;
-    taken   = 0;
-    ring_write_wait(bank + 1, 2, 16'h0);
+    for (int index = 0; index < BANKS; index++) begin
+      bank    = (seed + index) % BANKS;
+      dropped = 0;
+      taken   = 0;
+      ring_write_wait(bank + 1, 2, 16'h0);
 
-    // Every clk cycle around the point where the clk side takes the write,
-    // then sparser up to the acknowledge
-    for (int offset = 0; offset < 40; offset += (offset < 8) ? 1 : 6) begin
-      bit [63:0] bytes;
-      longint    land;
-      int        id;
-      int        count;
-      int        node;
-      bytes = frame_bytes(1'b1, bank + 1, 2, 16'h1);
-      ring.launch(3, bytes, bytes, '1, MUST_APPEAR, 1, id);
-      land = ring.start_edge(id) + 2 + ring_position(bank + 1);
-      // The model accepts either value back, and the counter decides
-      model.ring_write(bank + 1, 2, 16'h1, WRITE_UNCERTAIN);
-      transfers[bank + 1]++;
-      pend_certain_until[bank + 1]   = land;
-      pend_uncertain_until[bank + 1] = land + PEND_WINDOW;
-      while (ring.edge_count < land) @(negedge ring_clk);
-      wait_cycles(offset);
-      pulse_clk_reset();
-      ring.collect(id, bytes, count);
-      wait_transfer(bank + 1);
-      wait_ring(2);
-      ring_read(bank + 1, 2, injected);
-      model.inject[bank] = injected[1:0];
+      // Every clk cycle around the point where the clk side takes the
+      // write, then sparser up to the acknowledge in the first bank
+      for (int offset = 0; offset < ((index == 0) ? 40 : 8); offset += (offset < 8) ? 1 : 6) begin
+        bit [63:0] bytes;
+        longint    land;
+        int        id;
+        int        count;
+        int        node;
+        bytes = frame_bytes(1'b1, bank + 1, 2, 16'h1);
+        ring.launch(3, bytes, bytes, '1, MUST_APPEAR, 1, id);
+        land = ring.start_edge(id) + 2 + ring_position(bank + 1);
+        // The model accepts either value back, and the counter decides
+        model.ring_write(bank + 1, 2, 16'h1, WRITE_UNCERTAIN);
+        transfers[bank + 1]++;
+        pend_certain_until[bank + 1]   = land;
+        pend_uncertain_until[bank + 1] = land + PEND_WINDOW;
+        while (ring.edge_count < land) @(negedge ring_clk);
+        wait_cycles(offset);
+        pulse_clk_reset();
+        ring.collect(id, bytes, count);
+        wait_transfer(bank + 1);
+        wait_ring(2);
+        ring_read(bank + 1, 2, injected);
+        model.inject[bank] = injected[1:0];
 
-      node = node_in_bank(bank);
-      fill_random(node);
-      settle();
-      request_at(offset % UNITS, node, cycle + 2);
-      settle();
-      ring_write_wait(bank + 1, 1, 16'h1);
-      ring_read(bank + 1, 4, value);
-      if (value != ((injected == 16'h1) ? 16'h1 : 16'h0))
-        fail($sformatf("rst_n %0d clk cycles into an ERR_INJECT transfer: reads %04h, one read counted %0d corrected",
-                       offset, injected, value));
-      if (trace) $display("TRACE ERR_INJECT write, rst_n %0d clk cycles after it lands: reads %04h, %0d corrected",
-                          offset, injected, value);
-      if (value != 16'h0) taken++;
-      else dropped++;
-      if (injected != 16'h0 || value != 16'h0) ring_write_wait(bank + 1, 2, 16'h0);
+        node = node_in_bank(bank);
+        fill_random(node);
+        settle();
+        request_at(offset % UNITS, node, cycle + 2);
+        settle();
+        ring_write_wait(bank + 1, 1, 16'h1);
+        ring_read(bank + 1, 4, value);
+        if (value != ((injected == 16'h1) ? 16'h1 : 16'h0))
+          fail($sformatf("bank %0d, rst_n %0d clk cycles into an ERR_INJECT transfer: reads %04h, one read counted %0d corrected",
+                         bank, offset, injected, value));
+        if (trace) $display("TRACE ERR_INJECT write, rst_n %0d clk cycles after it lands: reads %04h, %0d corrected",
+                            offset, injected, value);
+        if (value != 16'h0) taken++;
+        else dropped++;
+        if (injected != 16'h0 || value != 16'h0) ring_write_wait(bank + 1, 2, 16'h0);
+      end
+      if (dropped == 0 || taken == 0)
+        fail($sformatf("bank %0d ERR_INJECT writes under rst_n: %0d dropped and %0d taken, both expected", bank,
+                       dropped, taken));
+      $display("INFO bank %0d ERR_INJECT writes under rst_n: %0d dropped, %0d taken", bank, dropped, taken);
     end
-    if (dropped == 0 || taken == 0)
-      fail($sformatf("ERR_INJECT writes under rst_n: %0d dropped and %0d taken, both expected", dropped, taken));
-    $display("INFO ERR_INJECT writes under rst_n: %0d dropped, %0d taken", dropped, taken);
   endtask
 
   // A transfer write hit by a ring reset the given number of edges after
@@ -2038,7 +2188,7 @@ module nmc_tb;
   initial begin
     wait (options_ready);
     #(ring_offset_ns);
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #5.0 if (ring_enable || ring_clk) ring_clk = ~ring_clk;
   end
 
   // Watchdog and error limit

@@ -182,6 +182,7 @@ foreach clock $clocks {
         }
     }
     set found {}
+    set sram_names {}
     set missing 0
     set srams_seen 0
     set rising 0
@@ -199,6 +200,7 @@ foreach clock $clocks {
         }
         if {[string match fakeram* $ref]} {
             incr srams_seen
+            dict set sram_names [get_full_name $pin] 1
         }
         if {[dict exists $pin_latency ^]} {
             incr rising
@@ -231,6 +233,9 @@ foreach clock $clocks {
             set high [list $time $pin_name]
         }
         set group [group_of $pin_name]
+        if {[dict exists $sram_names $pin_name]} {
+            append group _srams
+        }
         if {![info exists group_low($group)] || $time < $group_low($group)} {
             set group_low($group) $time
         }

@@ -380,6 +380,17 @@ With the latch, a bank segment's output changes only while its shift clock
 is low. In the stagger of section 3.1 this gives at least 2.0 ns of setup
 to the next bank and 0.5 ns of hold margin from bank 0 to the top.
 
+The tester drives ``scan_in`` against ``shift_clk_b3`` and samples
+``scan_out`` against ``shift_clk_top``, with 2 ns each way. Bank 3's first
+stages sit behind the bank's own clock tree and need about 0.2 ns of hold
+after the edge at its ``shift_clk`` pin, so the top adds that delay between
+each ``scan_in`` port and bank 3. Outside shift the tester holds
+``scan_in`` and the five shift clocks low. During shift it stops ``clk``
+and ``ring_clk`` and holds the functional inputs. Since
+``scan_en`` selects exactly one of each flop's two inputs, these held
+inputs carry no data in those modes and are timed as static inputs, with a
+1 ns bound and no hold check.
+
 The chains of each level are balanced within 5% of each other. The shift
 simulation shifts patterns through every chain of the final netlists with
 the staggered clocks, and the BIST runs on the final netlists as well. A

@@ -18,23 +18,33 @@ related_clocks = [["shift_clk_b0", "shift_clk_b1", "shift_clk_b2", "shift_clk_b3
 name   = ["clk", "ring_clk", "rst_n", "ring_rst_n", "test_mode", "scan_en", "shift_clk_*"]
 driver = "BUFx2_ASAP7_75t_R"
 
-# Outside shift the scan ports keep 40% of the clk period
+# Outside shift scan_out keeps 40% of the clk period. scan_in is held there
+# and bounded as a static input.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_out*"]
 modes     = ["func", "capture", "mbist"]
-input_ns  = [0.0, 0.40]
 output_ns = [0.0, 0.40]
-driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
-# In shift the tester holds the functional ports, which keep the scan budget
 [[timing.port]]
-name      = ["req_*", "bc_*", "spill_*", "fill_*", "ring_in_*", "ring_out_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+name      = ["scan_in*"]
+modes     = ["func", "capture", "mbist"]
 driver    = "BUFx2_ASAP7_75t_R"
+
+# In shift the tester holds the functional inputs, which are bounded as
+# static inputs, and ignores the outputs, which keep the scan budget
+[[timing.port]]
+name      = ["req_ready*", "bc_*", "spill_ready*", "spill_rvalid*", "spill_rdata*", "spill_rerror*",
+             "fill_ready", "ring_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
 load_ff   = 10
+
+[[timing.port]]
+name      = ["req_valid*", "req_node*", "req_unit*", "spill_valid*", "spill_pop*", "spill_wdata*",
+             "fill_valid", "fill_node*", "fill_data*", "ring_in_*"]
+modes     = ["shift"]
+driver    = "BUFx2_ASAP7_75t_R"
 
 [files]
 synth = "build/synth/nmc_top/synth.v"
@@ -99,6 +109,18 @@ reason = "the top's own chain segment is stitched after global placement, betwee
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_bank*.rst_n", "u_bank*.ring_rst_n"]
+reason = "each bank synchronizes both resets in both of its clock domains inside, which the bank's own sign-off checks with the reset scheme"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in", "u_bank3.scan_out", "u_bank2.scan_out", "u_bank1.scan_out"]
+modes  = ["func", "capture", "mbist"]
+reason = "scan links between the banks' clk and ring_clk stages: outside shift the tester holds scan_in, and scan_en low deselects every flop's scan input, so no data moves on them"
 
 [[crossing]]
 scheme = "reset"

@@ -8,15 +8,17 @@ set top [at_mean_arrival shift_clk_top]
 
 # Functional ports held by the tester
 # During shift the tester holds the functional inputs and ignores the
-# outputs. Each port still gets the scan budget against the shift clock of
+# outputs, and scan_en deselects every flop's functional input. The inputs
+# are therefore bounded as static inputs, like the resets, with no hold
+# check. Each output still gets the scan budget against the shift clock of
 # the level behind it, so that no endpoint is left unconstrained.
 set held_in [get_ports {req_valid[*] req_node[*] req_unit[*] spill_valid[*] spill_pop[*]
                         spill_wdata[*] fill_valid fill_node[*] fill_data[*]
                         ring_in_valid ring_in_data[*]}]
 set held_out [get_ports {req_ready[*] spill_ready[*] spill_rvalid[*] spill_rdata[*]
                          spill_rerror[*] fill_ready}]
-set_input_delay  {*}$top -max 2000 $held_in
-set_input_delay  {*}$top -min 0    $held_in
+set_max_delay 1000 -ignore_clock_latency -from $held_in
+set_false_path -hold -from $held_in
 set_output_delay {*}$top -max 2000 $held_out
 set_output_delay {*}$top -min 0    $held_out
 

@@ -43,9 +43,8 @@ set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 
 # Scan ports
-# The tester holds scan_in and ignores scan_out outside shift. Both keep 40%
-# of the clk period, as they keep 40% of the shift period in shift.
-set_input_delay  {*}$outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+# The tester ignores scan_out outside shift. It keeps 40% of the clk period,
+# as it keeps 40% of the shift period in shift. scan_in is held by the
+# tester outside shift and is bounded as a static input (scan_held.sdc).
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

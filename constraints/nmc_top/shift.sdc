@@ -11,6 +11,11 @@ set_case_analysis 1 [get_ports test_mode]
 # and every flop to its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester stops clk and ring_clk during shift. The banks' clock pins for
+# them lie behind the banks' own multiplexers, which the top's case analysis
+# does not reach.
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
 source [file join $constraints shift_clocks.sdc]
 source [file join $constraints environment.sdc]
 source [file join $constraints scan.sdc]

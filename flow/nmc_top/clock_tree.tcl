@@ -196,9 +196,9 @@ global_connect
 
 # In shift, scan_in meets bank 3 straight from its port with no register of
 # the top in between, and the bank's first stages need about 200 ps of hold
-# after shift_clk_b3. Outside shift the same pins carry the clk budget into
-# the ring_clk domain of the bank, under the 1 ns crossing bound, which the
-# hold repair will not break. The delay is therefore added here, by slack.
+# after shift_clk_b3. Outside shift the ports are held and bounded as static
+# inputs (constraints/nmc_top/scan_held.sdc), so the delay costs no
+# functional slack. It is added here, by slack, ahead of the repairs.
 proc hold_slack {pin} {
     tee -variable text -quiet [list report_checks -path_delay min -to [get_pins $pin] -digits 1 -format end]
     if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> slack]} {

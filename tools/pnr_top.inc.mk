@@ -46,6 +46,7 @@ $(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(wildcard $(BUILD)/
     flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
+$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb,flow/nmc_top/eco.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
 # layout in the kit and stay empty.
@@ -55,15 +56,15 @@ TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
     $(BUILD)/nmc_bank/nmc_bank.gds
 
-$(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/8_final.odb flow/lib/gds.py $(BUILD)/nmc_bank/nmc_bank.gds
-	$(PYTHON_EXE) flow/lib/gds.py --def $(TOP_DIR)/8_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/9_eco.odb flow/lib/gds.py $(BUILD)/nmc_bank/nmc_bank.gds
+	$(PYTHON_EXE) flow/lib/gds.py --def $(TOP_DIR)/9_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
 	    --allow-empty 'fakeram*' --output $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/gds.log
 
 # Picture of the routed top
-$(TOP_DIR)/final.png: $(TOP_DIR)/8_final.odb flow/lib/picture.tcl
-	cd $(TOP_DIR) && PICTURE_DEF=8_final.def PICTURE_PNG=final.png \
+$(TOP_DIR)/final.png: $(TOP_DIR)/9_eco.odb flow/lib/picture.tcl
+	cd $(TOP_DIR) && PICTURE_DEF=9_eco.def PICTURE_PNG=final.png \
 	    PICTURE_LEFS="$(CURDIR)/$(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef,$(TOP_DIR)/nmc_bank.provisional.lef)" \
 	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    $(CURDIR)/flow/lib/picture.tcl > final_picture.log 2>&1
@@ -90,5 +91,5 @@ place_global-nmc_top: $(TOP_DIR)/3_place_global.odb
 place-nmc_top: $(TOP_DIR)/5_place_detail.odb
 cts-nmc_top: $(TOP_DIR)/6_cts.odb
 route-nmc_top: $(TOP_DIR)/7_route.odb
-final-nmc_top: $(TOP_DIR)/8_final.odb $(TOP_DIR)/final.png
+final-nmc_top: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/final.png
 gds-nmc_top: $(TOP_DIR)/nmc_top.gds

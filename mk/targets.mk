@@ -15,7 +15,7 @@ OPENROAD_RUN    := openroad -no_init -no_splash -threads 1 -exit
 STA_RUN         := sta -no_init -no_splash -threads 1 -exit
 
 # Latest stage of a level that has a DEF
-targets_stage = $(lastword $(wildcard $(foreach stage,5_place_detail 6_cts 7_route 8_final,$(BUILD)/$(1)/$(stage).def)))
+targets_stage = $(lastword $(wildcard $(foreach stage,5_place_detail 6_cts 7_route 8_final 9_eco,$(BUILD)/$(1)/$(stage).def)))
 
 TARGETS_DEF_nmc_bank ?= $(call targets_stage,nmc_bank)
 TARGETS_DEF_nmc_top  ?= $(call targets_stage,nmc_top)

@@ -48,7 +48,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 
 [files]
 synth = "build/synth/nmc_top/synth.v"
-def   = "build/nmc_top/8_final.def"
+def   = "build/nmc_top/9_eco.def"
 gds   = "build/nmc_top/nmc_top.gds"
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,107 @@
+# =============================================================================
+# eco.tcl : spill SRAM clock delay on the routed top
+# =============================================================================
+
+source flow/lib/common.tcl
+load_stage 8_final
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set fillers {}
+foreach vt $vts {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+        DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
+
+# Unchanged cells stay where they are
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Spill SRAM clock delay
+# -----------------------------------------------------------------------------
+
+# The clock stage hangs each spill SRAM 50 ps ahead of its nearest register,
+# which alone spreads the flat clk skew past 100 ps. A BUFx4 ahead of each
+# clock pin gives back about 30 ps at SS and 20 ps at FF. The SRAM inputs
+# had 36 ps or more of hold at FF, and the read paths over 500 ps of setup.
+set touched {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+    set iterm [$inst findITerm clk]
+    lappend touched [$iterm getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins "[$inst getName]/clk"]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    lappend touched [$iterm getNet]
+}
+# -----------------------------------------------------------------------------
+# SRAM input hold
+# -----------------------------------------------------------------------------
+
+# The later clock takes as much from the SRAMs' input hold, and a few
+# address inputs came out just short of it at FF. Each input that the
+# placement estimate puts under 20 ps gets a hold buffer.
+proc hold_slack {pin} {
+    tee -variable text -quiet [list report_checks -path_delay min -to [get_pins $pin] -digits 1 -format end]
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> slack]} {
+        return $slack
+    }
+    return inf
+}
+
+estimate_parasitics -placement
+set padded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        for {set count 0} {[hold_slack $pin] < 20 && $count < 3} {incr count} {
+            lappend touched [$iterm getNet]
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list [get_pins $pin]] \
+                -buffer_name sram_input_hold -net_name sram_input_hold_net
+            lappend touched [$iterm getNet]
+            estimate_parasitics -placement
+            incr padded
+        }
+    }
+}
+puts "eco: $padded hold buffers at the spill SRAMs' inputs"
+
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set drc_file $build_dir/reports/9_eco_drc.rpt
+detailed_route -output_drc $drc_file
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage 9_eco
+write_verilog -remove_cells [concat TAPCELL* $fillers] $build_dir/$level.v
+
+estimate_parasitics -global_routing
+report_stage 9_eco

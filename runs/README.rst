@@ -98,6 +98,14 @@ the cell area with the SRAMs, and the share is that of the core.
      - 0.0999
      - 0
      - 10,783 (57%)
+   * - `nmc_bank-10 <nmc_bank-10.rst>`_
+     - whole sign-off with the new bench, PASS
+     - 0.0 (sign-off, worst +36.6)
+     - 0.0
+     - +11.4 (sign-off)
+     - 0.0999
+     - 0
+     - 10,783 (57%)
 
 2 Reproduction
 ==============
@@ -156,8 +164,52 @@ are named. Hold is the worst of the slow and fast corners.
      - 4,785
      - 449 edges over 75% of the tracks, none full
      - 0
+   * - `nmc_top_signoff_01 <nmc_top_signoff_01.rst>`_
+     - layout, timing and crossing groups of sign-off
+     - +6.7 (sign-off)
+     - -202.3 (sign-off, shift into ``u_bank3/scan_in``)
+     - as nmc_top_route_01
+     - as nmc_top_route_01
+     - 0
+   * - `nmc_top_route_02 <nmc_top_route_02.rst>`_
+     - five rebuilds to GDS, sign-off timing of each
+     - +10.0 (sign-off, run 06)
+     - +2.8 (sign-off, run 06)
+     - 4,141 (run 06)
+     - 431 edges over the adjusted capacity, all with free tracks
+     - 0
+   * - `nmc_top_signoff_02 <nmc_top_signoff_02.rst>`_
+     - whole sign-off, PASS
+     - +10.8 (sign-off)
+     - +3.4 (sign-off)
+     - as nmc_top_route_02 run 06
+     - as nmc_top_route_02 run 06
+     - 0
+   * - `nmc_top_eco_01 <nmc_top_eco_01.rst>`_
+     - ECO stage on the routed top
+     - +13.2 (sign-off)
+     - +4.6 (sign-off)
+     - 4,141 and 36 at the SRAM inputs
+     - incremental
+     - 0
 
 The top's figures come from ``make route-nmc_top final-nmc_top
-gds-nmc_top`` with 8 threads, which writes the reports to
-``build/nmc_top/reports``. The bank's views are read from its build folder
+gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and
+writes the reports to ``build/nmc_top/reports``. The bank's views are read from its build folder
 and must exist first (``make views-nmc_bank gds-nmc_bank``).
+
+4 Other records
+===============
+
+The records of single checks and trials are listed in the following table.
+
+==================================================  ============================================
+Record                                              Contents
+==================================================  ============================================
+`nmc_bank_depth_trial <nmc_bank_depth_trial.rst>`_  Pending-table depth against cells and slack
+`nmc_top_early_01 <nmc_top_early_01.rst>`_          Early sign-off of the top
+`nmc_top_grid_01 <nmc_top_grid_01.rst>`_            The top's power grid and its drop
+`scan_shift_01 <scan_shift_01.rst>`_                Scan shift simulation of the layout netlists
+`targets_01 <targets_01.rst>`_                      First measurement of the targets
+`ir_shift_01 <ir_shift_01.rst>`_                    Static drop in scan shift
+==================================================  ============================================

@@ -8,7 +8,7 @@ stayed at 113.0 ps at SS against 100 ps, and that of ``shift_clk_top`` at
 of it came from the four spill SRAMs, which the clock stage hangs about
 50 ps ahead of their nearest register.
 
-.. code-block:: none
+.. code-block:: text
 
    range_top              480.1 to 546.0
    range_top_srams        433.0 to 449.5
@@ -28,7 +28,7 @@ The first round put the SRAM clocks 36 ps later at FF, and hold at three
 address inputs of ``g_spill[0]`` missed by up to 0.4 ps, which had kept
 36 ps before.
 
-.. code-block:: none
+.. code-block:: text
 
    fail hold/func/FF: -0.000439 ns (at least 0), g_spill[0].u_spill.sram_addr_q[6]$_DFF_P_/QN
         to g_spill[0].u_spill.u_sram.u_macro/addr_in[6]; 3 of 12541 endpoints miss

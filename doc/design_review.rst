@@ -47,7 +47,7 @@ The findings are listed in the following table.
        pitches at 75% use plus a row band. The south strip is sized the same
        way, and the top grows to about 556 x 218 um.
      - top global route and the floorplan check
-     - open: floorplan check passes; the top's routing not yet signed off
+     - passed: floorplan check, and the top routes with no marker, DRC and LVS clean (nmc_top_signoff_03)
    * - DR3
      - With the hash, the grant and the lane multiplexer in one stage after
        the port register, the path at SS holds 105 clock-to-Q, 235 hash,
@@ -117,7 +117,7 @@ The findings are listed in the following table.
        and the limit is divided as 2.0% for the top and 0.4% for a bank. The
        20 um bump pads are modelled as source points on the M9 straps.
      - signoff ir at each level and the shift-mode drop script
-     - open: bank drop 0.293% of 0.4%; top not yet run
+     - passed: drop 0.293% of 0.4% in the bank, 0.727% of 2.0% at the top; in shift 0.174% and 0.285% (nmc_bank-10, nmc_top_signoff_03)
    * - DR9
      - If the tree builder puts the bank and SRAM clock pins on a separate
        macro tree, an SRAM can be clocked about 150 ps early and a bank's
@@ -129,7 +129,7 @@ The findings are listed in the following table.
        that are earlier by the bank's insertion delay, and the SRAM clock
        pins join the register tree.
      - flat timing and skew script
-     - open: flat clk skew 393 ps before the bank taps
+     - passed: flat clk skew 76.8 ps at SS and 97.0 ps at FF after the SRAM clock delay (nmc_top_eco_01)
    * - DR10
      - A word with a stuck bit that is read every cycle gives one corrected
        read per ``clk`` cycle. A counter that is sampled through a handshake

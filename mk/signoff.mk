@@ -1,0 +1,28 @@
+# =============================================================================
+# signoff.mk : every level to GDS, whole sign-off runs, own checks
+# =============================================================================
+
+SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_bank targets-nmc_top \
+                  flat-timing scan-sim ir-shift xcheck
+
+# The bank's whole run comes first: the top's levels check reads it. Only
+# one whole run goes at a time.
+.PHONY: signoff signoff-nmc_bank signoff-nmc_top own-checks
+signoff: signoff-nmc_top
+	@$(MAKE) --no-print-directory own-checks
+
+signoff-nmc_bank: gds-nmc_bank views-nmc_bank
+	signoff run signoff/nmc_bank.toml -j $(THREADS)
+
+signoff-nmc_top: signoff-nmc_bank gds-nmc_top
+	signoff run signoff/nmc_top.toml -j $(THREADS)
+
+# Every own check runs, and a miss fails the target at the end, whether or
+# not it stands in signoff/pending
+own-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"

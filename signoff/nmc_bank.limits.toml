@@ -30,3 +30,11 @@ name = "shift_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 54% utilization, added at RTL freeze: the frozen RTL's routed
+# cells and SRAMs take 10,780 um2, which 54% spreads over 19,960 um2
+# (about 111.7 x 178.7 um at 1.6:1). The band is 55% to 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 19560
+max = 20360

@@ -5,7 +5,8 @@
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 FLOORPLAN_CASES := tests/cases/floorplan
 
-BANK_DEF        ?= $(BUILD)/nmc_bank/5_place_detail.def
+# The bank's utilization band holds for the routed layout
+BANK_DEF        ?= $(lastword $(wildcard $(BUILD)/nmc_bank/5_place_detail.def $(BUILD)/nmc_bank/8_final.def))
 TOP_DEF         ?= $(BUILD)/nmc_top/5_place_detail.def
 BANK_LEF        ?= $(firstword $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef) \
                    $(BUILD)/nmc_top/nmc_bank.provisional.lef)
@@ -68,10 +69,12 @@ check-floorplan-selftest:
 # CI
 # -----------------------------------------------------------------------------
 
-# Every item of each level runs on the placed, stitched DEF
+# Every item of each level runs on the placed, stitched DEF, but for the
+# bank's utilization: its band holds for the routed bank, which CI does not
+# build, and make signoff checks it there
 .PHONY: ci-floorplan
 ci-floorplan: check-floorplan-selftest
 	$(MAKE) --no-print-directory check-floorplan-nmc_bank \
-	    FLOORPLAN_ITEMS="utilization aspect macros pins layers chains"
+	    FLOORPLAN_ITEMS="aspect macros pins layers chains"
 	$(MAKE) --no-print-directory check-floorplan-nmc_top \
 	    FLOORPLAN_ITEMS="utilization macros channels keepout pins layers chains"

@@ -6,11 +6,12 @@
 # nmc_bank
 # -----------------------------------------------------------------------------
 
-# The check-bit macro must start above check_north of the core height
+# The check-bit macro must start above check_north of the core height. The
+# utilization band is that of the die-area goal, for the routed layout.
 dict set targets nmc_bank {
     items           {utilization aspect macros pins layers chains}
     macro_lefs      {fakeram_256x128 fakeram_256x64}
-    utilization     {0.50 0.58}
+    utilization     {0.53 0.55}
     aspect          {1.5 1.7}
     data_macro      fakeram_256x128
     data_count      4

@@ -42,7 +42,7 @@ place_sram u_array.g_data[3].u_sram.u_macro $east_x $upper_y R0
 # Check bits at the north end of the spine. Its bottom edge lies on the M4
 # pitch so that its pins meet tracks, and 10 um stay free above it for the
 # fill pins and encoders.
-place_sram u_array.u_check.u_macro 46.116 122.160 R0
+place_sram u_array.u_check.u_macro 47.466 126.720 R0
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -25,9 +25,9 @@ set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* D
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# 2018 sites by 645 rows; run record nmc_bank-02 derives the size
-set die_width   108.972
-set die_height  174.150
+# 2068 sites by 662 rows, 54% of the core once routed (specification 7.1)
+set die_width   111.672
+set die_height  178.740
 
 set signal_layers  M2-M6
 set clock_layers   M4-M6

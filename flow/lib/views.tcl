@@ -9,8 +9,22 @@ source flow/lib/common.tcl
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set corner_tag(typical) TT
+
+# Stage, output folder and the views of blocks inside, where the make rule
+# gives them
+set stage 8_final
+if {[info exists ::env(VIEW_STAGE)]} {
+    set stage $::env(VIEW_STAGE)
+}
+if {[info exists ::env(VIEW_DIR)]} {
+    set build_dir $::env(VIEW_DIR)
+}
+if {[info exists ::env(VIEW_LIBS)]} {
+    set extra_libs [dict create $corner $::env(VIEW_LIBS)]
+}
+
 load_libraries
-read_db $build_dir/8_final.odb
+read_db $build_dir/$stage.odb
 
 # Extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -68,6 +68,7 @@ $(addprefix check-,$(PNR_LEVELS)): check-%: $(BUILD)/%/4_scan_stitch.odb
 # -----------------------------------------------------------------------------
 
 view_corners := slow typical fast
+gds_version   = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
 
 # KLayout streams the final DEF, with the cells of every Vt. The SRAMs have
 # no layout in the kit and stay empty, as in the stock flow.
@@ -76,26 +77,47 @@ gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,$(synth_macros.$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 gds_cells = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Like the stages, the GDS and each corner's views are redone when the
+# content of what they read changes, which a .sha stamp records. The views
+# write into VIEW_DIR, so that BUILD can point elsewhere.
 define view_rules
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/8_final.odb flow/lib/gds.py
+$(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/8_final.odb FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/8_final.def flow/lib/gds.py $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(call gds_lefs,$(1)) $$(gds_cells),gds | $$(gds_version))
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/gds.sha
 	$$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/$(1)/8_final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $$(addprefix --lef ,$$(call gds_lefs,$(1))) $$(addprefix --gds ,$$(gds_cells)) \
 	    --allow-empty 'fakeram*' --output $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/gds.log
 
-$(foreach corner,$(view_corners),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1)_%.lib: \
-        $(BUILD)/$(1)/8_final.odb flow/lib/common.tcl flow/lib/views.tcl $(wildcard constraints/$(1)/*.sdc)
-	LEVEL=$(1) VIEW_CORNER=$$* $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/views.tcl \
-	    > $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+$(BUILD)/$(1)/insertion.sha: $(foreach corner,$(view_corners),$(BUILD)/$(1)/insertion_$(corner).txt) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^),insertion)
 
-$(BUILD)/$(1)/insertion.txt: $(foreach corner,$(view_corners),$(BUILD)/$(1)/$(1)_$(corner).lib)
+$(BUILD)/$(1)/insertion.txt: $(BUILD)/$(1)/insertion.sha
 	{ echo "# clock    corner   mean register clock arrival (ps)"; \
 	  cat $(foreach corner,$(view_corners),$(BUILD)/$(1)/insertion_$(corner).txt); } > $$@
 	@cat $$@
 
+.PRECIOUS: $(BUILD)/$(1)/gds.sha $(BUILD)/$(1)/insertion.sha
 .PHONY: gds-$(1) views-$(1)
 gds-$(1): $(BUILD)/$(1)/$(1).gds
 views-$(1): $(BUILD)/$(1)/insertion.txt
 endef
 
-$(foreach level,$(PNR_LEVELS),$(eval $(call view_rules,$(level))))
+# $(call view_corner_rules,LEVEL,CORNER): one session writes the corner's
+# parasitics, timing view and insertion delays together
+define view_corner_rules
+$(BUILD)/$(1)/views_$(2).sha: $(BUILD)/$(1)/8_final.odb FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/8_final.odb flow/lib/common.tcl flow/lib/views.tcl flow/$(1)/setup.tcl \
+	    $$(wildcard constraints/$(1)/*.sdc),views $(2) | $$(pnr_version))
+
+$(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/insertion_$(2).txt &: $(BUILD)/$(1)/views_$(2).sha
+	LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(BUILD)/$(1) $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/views.tcl \
+	    > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+
+.PRECIOUS: $(BUILD)/$(1)/views_$(2).sha
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call view_rules,$(level))) \
+    $(foreach corner,$(view_corners),$(eval $(call view_corner_rules,$(level),$(corner)))))

@@ -3,7 +3,7 @@
 # =============================================================================
 
 TOP_DIR     := $(BUILD)/nmc_top
-TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -threads $(THREADS) -exit
+TOP_LAYOUT  := LEVEL=nmc_top PNR_ESTIMATE_HOOK=tools/pnr_estimates.tcl $(PNR) -threads $(THREADS) -exit
 TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc_top/setup.tcl
 
 # The bank's floorplan gives the provisional abstract its outline and pins
@@ -43,24 +43,31 @@ $(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place
 $(eval $(call top_stage,4_scan_stitch,$(TOP_DIR)/3_place_global.odb,flow/nmc_top/scan_stitch.tcl))
 $(eval $(call top_stage,5_place_detail,$(TOP_DIR)/4_scan_stitch.odb,flow/lib/place_detail.tcl))
 $(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(wildcard $(BUILD)/nmc_bank/insertion.txt),flow/lib/cts.tcl,\
-    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
+    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl tools/pnr_estimates.tcl))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
 $(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb,flow/nmc_top/eco.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
-# layout in the kit and stay empty.
+# layout in the kit and stay empty. The stream is redone when the content of
+# what it reads changes, as the stages are.
 TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_DIR)/nmc_bank.route.lef
 TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
     $(BUILD)/nmc_bank/nmc_bank.gds
 
-$(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/9_eco.odb flow/lib/gds.py $(BUILD)/nmc_bank/nmc_bank.gds
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/9_eco.odb $(TOP_DIR)/nmc_bank.route.lef $(BUILD)/nmc_bank/nmc_bank.gds FORCE
+	$(call content_stamp,$(TOP_DIR)/9_eco.def flow/lib/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(TOP_GDS_LEFS) $(TOP_GDS_CELLS),gds | $(gds_version))
+
+$(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/gds.sha
 	$(PYTHON_EXE) flow/lib/gds.py --def $(TOP_DIR)/9_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
 	    --allow-empty 'fakeram*' --output $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/gds.log
+
+.PRECIOUS: $(TOP_DIR)/gds.sha
 
 # Picture of the routed top
 $(TOP_DIR)/final.png: $(TOP_DIR)/9_eco.odb flow/lib/picture.tcl

@@ -62,9 +62,14 @@ proc bits {name first last} {
 # list is cut into one group for each gap between the straps.
 set spine_west [expr {$sram_width + 2.0}]
 set spine_east [expr {$east_x - 2.0}]
+set straps $edge_straps
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    lappend straps $x
+}
+set straps [lsort -real $straps]
 set gaps {}
 set west $spine_west
-for {set x $strap_offset} {$x < $spine_east + $strap_pitch} {set x [expr {$x + $strap_pitch}]} {
+foreach x [concat $straps [expr {$spine_east + 0.3}]] {
     set east [expr {min($x - 0.3, $spine_east)}]
     if {$east - $west > 1.0} {
         lappend gaps [list $west $east]
@@ -116,7 +121,7 @@ spread_over_gaps top $north $gaps
 
 set pin_excludes {}
 foreach side {top bottom} {
-    for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    foreach x $straps {
         lappend pin_excludes -exclude $side:[expr {$x - 0.3}]-[expr {$x + 0.6}]
     }
 }

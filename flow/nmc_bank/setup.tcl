@@ -38,10 +38,16 @@ set strap_offset   1.0
 set strap_pitch    5.4
 set macro_halo     2.0
 
+# The SRAM columns' halos cut the rails short of the nearest regular M5
+# straps, so the spine's first and last 5 um were fed over long runs of M2
+# rail and dropped most (nmc_bank-11, nmc_bank-12). Each edge of the spine
+# gets a strap pair of its own.
+set edge_straps    {19.0 90.1}
+
 # -----------------------------------------------------------------------------
 # Placement and repair
 # -----------------------------------------------------------------------------
 
 set place_density  0.55
-set hold_margin    10
+set hold_margin    15
 set setup_margin   0

@@ -3,7 +3,7 @@
 # =============================================================================
 
 TOP_DIR     := $(BUILD)/nmc_top
-TOP_LAYOUT  := LEVEL=nmc_top PNR_ESTIMATE_HOOK=tools/pnr_estimates.tcl $(PNR) -threads $(THREADS) -exit
+TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -threads $(THREADS) -exit
 TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc_top/setup.tcl
 
 # The bank's floorplan gives the provisional abstract its outline and pins
@@ -43,7 +43,7 @@ $(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place
 $(eval $(call top_stage,4_scan_stitch,$(TOP_DIR)/3_place_global.odb,flow/nmc_top/scan_stitch.tcl))
 $(eval $(call top_stage,5_place_detail,$(TOP_DIR)/4_scan_stitch.odb,flow/lib/place_detail.tcl))
 $(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(wildcard $(BUILD)/nmc_bank/insertion.txt),flow/lib/cts.tcl,\
-    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl tools/pnr_estimates.tcl))
+    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
 $(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb,flow/nmc_top/eco.tcl))

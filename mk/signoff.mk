@@ -6,16 +6,19 @@ SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_b
                   flat-timing scan-sim ir-shift xcheck
 
 # The bank's whole run comes first: the top's levels check reads it. Only
-# one whole run goes at a time.
+# one whole run goes at a time. SIGNOFF_FLAGS=--record renews the figures in
+# runs/signoff.csv after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-nmc_bank signoff-nmc_top own-checks
 signoff: signoff-nmc_top
 	@$(MAKE) --no-print-directory own-checks
 
 signoff-nmc_bank: gds-nmc_bank views-nmc_bank
-	signoff run signoff/nmc_bank.toml -j $(THREADS)
+	signoff run signoff/nmc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-nmc_top: signoff-nmc_bank gds-nmc_top
-	signoff run signoff/nmc_top.toml -j $(THREADS)
+	signoff run signoff/nmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and a miss fails the target at the end, whether or
 # not it stands in signoff/pending

@@ -134,7 +134,76 @@ if {$cells == 0} {
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts $figures [format "%-16s %.2f" hold_percent $share]
+
+# Hold cells in the cones of the input ports, up to the first register,
+# by the port's name without its index. Reported, not judged.
+proc is_hold_cell {inst} {
+    foreach pattern $::hold_names {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    foreach pattern $::hold_masters {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stops_cone {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getName] in {CLK clk}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cone_area {}
+set seen [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set group [regsub {\[[0-9]+\]$} [$bterm getName] ""]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen $inst] || [stops_cone $inst]} continue
+            dict set seen $inst 1
+            if {[is_hold_cell $inst]} {
+                set master [$inst getMaster]
+                if {![dict exists $cone_area $group]} {
+                    dict set cone_area $group 0.0
+                }
+                dict set cone_area $group [expr {[dict get $cone_area $group] + \
+                    double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set cone_total 0.0
+foreach group [lsort [dict keys $cone_area]] {
+    set area [dict get $cone_area $group]
+    set cone_total [expr {$cone_total + $area}]
+    puts $figures [format "%-16s %.3f %s" input_cone_um2 $area $group]
+}
+puts $figures [format "%-16s %.3f" input_cones_um2 $cone_total]
 close $figures
+puts [format "note input_cone_hold_area %.1f um2 (%.1f%% of hold cells)" $cone_total \
+    [expr {$hold_area > 0 ? 100.0 * $cone_total / $hold_area : 0.0}]]
 
 result [expr {$share < $limit_percent ? "PASS" : "FAIL"}] hold_area \
     [format "%.2f%%" $share] "<${limit_percent}%"

@@ -166,6 +166,32 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
     lappend sram_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name == clk"]
 }
 
+# Registers that each input interface reaches first, by port name without
+# its index, so that the spread of one interface's port registers shows
+set interfaces {}
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} continue
+    set base [regsub {\[[0-9]+\]$} [get_full_name $port] ""]
+    dict lappend interfaces $base $port
+}
+set interface_pins {}
+dict for {base ports} $interfaces {
+    set pins {}
+    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $endpoint]
+        if {$cell eq ""} continue
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK || name == clk"] {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    if {[llength $pins] > 0} {
+        dict set interface_pins $base [lsort -unique $pins]
+    }
+}
+
 set clocks [all_clocks]
 if {[llength $clocks] == 0} {
     result FAIL skew_${corner}_$mode no_clocks "<=${limit_ps}ps"
@@ -220,6 +246,8 @@ foreach clock $clocks {
     set lacking 0
     array unset group_low
     array unset group_high
+    array unset group_sum
+    array unset group_count
     dict for {pin_name pin_latency} $found {
         if {![dict exists $pin_latency $source]} {
             incr lacking
@@ -242,6 +270,8 @@ foreach clock $clocks {
         if {![info exists group_high($group)] || $time > $group_high($group)} {
             set group_high($group) $time
         }
+        set group_sum($group) [expr {[info exists group_sum($group)] ? $group_sum($group) + $time : $time}]
+        set group_count($group) [expr {[info exists group_count($group)] ? $group_count($group) + 1 : 1}]
     }
     set missing [expr {$missing + $lacking}]
 
@@ -263,7 +293,28 @@ foreach clock $clocks {
     puts $figures [format "%-22s %.1f %s" latest_ps {*}$high]
     puts $figures [format "%-22s %.1f" spread_ps $spread]
     foreach group [lsort [array names group_low]] {
-        puts $figures [format "%-22s %.1f to %.1f" range_$group $group_low($group) $group_high($group)]
+        puts $figures [format "%-22s %.1f to %.1f, mean %.1f" range_$group $group_low($group) \
+            $group_high($group) [expr {$group_sum($group) / $group_count($group)}]]
+    }
+    foreach partition $::partitions {
+        set pin [get_pins -quiet $partition/$name]
+        if {$pin eq ""} continue
+        set pin_latency [latencies $pin $clock]
+        if {[dict exists $pin_latency $source]} {
+            puts $figures [format "%-22s %.1f" pin_$partition [dict get $pin_latency $source]]
+        }
+    }
+    dict for {base pins} $interface_pins {
+        set times {}
+        foreach pin_name $pins {
+            if {[dict exists $found $pin_name $source]} {
+                lappend times [dict get $found $pin_name $source]
+            }
+        }
+        if {[llength $times] == 0} continue
+        set times [lsort -real $times]
+        puts $figures [format "%-22s %.1f to %.1f, %d registers" ports_$base [lindex $times 0] \
+            [lindex $times end] [llength $times]]
     }
     result [expr {$spread <= $limit_ps ? "PASS" : "FAIL"}] $item [format %.1fps $spread] "<=${limit_ps}ps"
     puts [format "note %s %s edge, worst pair %s (%.1f ps) and %s (%.1f ps)" $name \

@@ -402,10 +402,14 @@ four-state simulation checks that no control output is unknown after reset.
 7.1 Bank
 --------
 
-The bank holds 6,320 um2 of SRAM (4 x 16.72 x 84.0 + 16.72 x 42.0) and about
-3,900 um2 of cells (24,000 cells, an estimate). At 54% utilization this
-needs 18,930 um2, which at an aspect ratio of 1.6:1 gives about 109 um wide
-and 174 um tall. The outline is recomputed from the first synthesis. The
+The bank holds 6,320 um2 of SRAM (4 x 16.72 x 84.0 + 16.72 x 42.0). The
+frozen RTL, routed, adds 4,460 um2 of cells, so cells and SRAMs take
+10,780 um2 (run nmc_bank-10). At 54% utilization this spreads over
+19,960 um2, which at an aspect ratio of 1.6:1 gives 111.7 um wide and
+178.7 um tall. On the placement grid (0.054 um sites, 0.27 um rows) the
+outline is 2,068 sites by 662 rows, 111.672 x 178.740 um. The die-area goal
+allows 53% to 55% (19,560 to 20,360 um2), and the floorplan check holds the
+routed bank to that band. The
 regions of the bank are given in the following table.
 
 ============  ==========================================  ==================================================
@@ -418,8 +422,10 @@ Spine         between the columns, 75.6 um wide           fill encoder (north), 
 Check bits    north end of the spine                      ``fakeram_256x64``
 ============  ==========================================  ==================================================
 
-The stacked data macros are 168 um tall, which leaves 3 um at each end of
-a column. The bank's pins follow its data flow. Fill is on the north edge.
+The stacked data macros are 168.5 um tall, which leaves a 10.3 um strip
+above each column for the ring, scan and test pins. The check-bit macro
+stands at the middle of the spine with 10 um free above it for the fill
+pins and encoders. The bank's pins follow its data flow. Fill is on the north edge.
 Lanes, credits, broadcast, BIST, ``clk`` and ``rst_n`` are on the south
 edge. Ring input, scan inputs and the test controls are on the east edge,
 and the ring and scan outputs on the west edge.
@@ -427,12 +433,16 @@ and the ring and scan outputs on the west edge.
 7.2 Top
 -------
 
-The top is about 556 um wide and 218 um tall. The four banks stand in one
-row on the south side, in the order 0 to 3 from west to east, with 12 um
-channels between them, so each broadcast bus goes straight down to its pins.
-The width is 40 + 6 + 4 x 109 + 3 x 12 + 6 + 32 = 556 um, where the two
-6 um gaps separate the bank row from the side columns. The height is
-22 + 174 + 22 = 218 um. The top is sized by its wires rather than its cells.
+The top is 566.5 um wide and 223.0 um tall. The four banks stand in one
+row on the south side, in the order 0 to 3 from west to east, with channels
+of at most 12 um between them, so each broadcast bus goes straight down to
+its pins. Bank origins lie on a 0.144 um grid, common to the tracks of M3 to
+M5, which makes the bank pitch 123.552 um and each channel 11.88 um. The
+width is 46.08 + 3 x 123.552 + 111.672 + 6 + 32 = 566.4 um, rounded up to
+the site grid (566.460 um), where 46.08 um holds the 40 um west column and
+a 6 um gap, and the east column is 32 um wide behind its own 6 um gap. The
+height is 22.14 + 178.74 + 22.14 = 223.02 um. The top is sized by its wires
+rather than its cells, so its utilization is not bound to the bank's 54%.
 Its regions are given in the following table.
 
 ============  =================  ==========================================================
@@ -505,7 +515,7 @@ The peak functional workload reads every bank in every cycle and runs spill
 at full rate. The specification's SRAM figures are 5 mW per 256x128, 3 mW
 per 256x64 and 2 mW per 256x32, so a bank draws 23 mW of SRAM power and the
 block 100 mW. With the logic, peak power is estimated at 150 to 200 mW, or
-about 1.2 to 1.7 W/mm2 over 0.121 mm2. The M8 and M9 straps are sized from
+about 1.2 to 1.6 W/mm2 over 0.126 mm2. The M8 and M9 straps are sized from
 this estimate.
 
 Static drop is linear in current, so the specification's 3% at 1.25 times

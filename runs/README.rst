@@ -106,6 +106,30 @@ the cell area with the SRAMs, and the share is that of the core.
      - 0.0999
      - 0
      - 10,783 (57%)
+   * - `nmc_bank-11 <nmc_bank-11.rst>`_
+     - whole sign-off at the 54% outline, FAIL (drop, bench, record)
+     - 0.0 (sign-off, worst +23.0)
+     - 0.0
+     - +2.9 (sign-off)
+     - not recorded
+     - 0
+     - 10,780 (54%)
+   * - `nmc_bank-12 <nmc_bank-12.rst>`_
+     - drop and slack groups, west edge strap
+     - 0.0 (sign-off, worst +55.6)
+     - 0.0
+     - +4.3 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - `nmc_bank-13 <nmc_bank-13.rst>`_
+     - whole sign-off with edge straps and a 15 ps hold margin
+     - 0.0 (sign-off, worst +53.4)
+     - 0.0
+     - +12.1 (sign-off)
+     - not recorded
+     - 0
+     - 10,782 (54%)
 
 2 Reproduction
 ==============
@@ -191,6 +215,20 @@ are named. Hold is the worst of the slow and fast corners.
      - +4.6 (sign-off)
      - 4,141 and 36 at the SRAM inputs
      - incremental
+     - 0
+   * - `nmc_top_clock_03 <nmc_top_clock_03.rst>`_
+     - three rebuilds balancing the bank branches at SS and FF
+     - +2.3 (flat, attempt A)
+     - +7.7 (flat, attempt A)
+     - 10.6% of cell area (attempt A)
+     - not recorded
+     - 0
+   * - `nmc_top_signoff_04 <nmc_top_signoff_04.rst>`_
+     - whole sign-off around the bank at 54%, FAIL (one scan link)
+     - -4.3 (sign-off)
+     - +3.9 (sign-off)
+     - 9.7% of cell area
+     - not recorded
      - 0
 
 The top's figures come from ``make route-nmc_top final-nmc_top

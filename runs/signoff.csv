@@ -3,33 +3,33 @@ nmc_bank,bench_fills_per_kcycle,1000
 nmc_bank,bench_nodes_per_kcycle,4000
 nmc_bank,bench_pop_latency_cycles,3
 nmc_bank,bench_request_latency_cycles,8
-nmc_bank,cell_area_um2,4395.46
-nmc_bank,core_area_um2,18977.5
-nmc_bank,die_area_um2,18977.5
-nmc_bank,excepted_endpoints,938
+nmc_bank,cell_area_um2,4398.04
+nmc_bank,core_area_um2,19960.3
+nmc_bank,die_area_um2,19960.3
+nmc_bank,excepted_endpoints,950
 nmc_bank,exceptions,14
-nmc_bank,hold_slack_ns,0.011396
+nmc_bank,hold_slack_ns,0.012107
 nmc_bank,max_delays_ns,1
 nmc_bank,period_ns,1
-nmc_bank,power_mw,31.7948
-nmc_bank,setup_slack_ns,0.03659
+nmc_bank,power_mw,31.6959
+nmc_bank,setup_slack_ns,0.053383
 nmc_bank,synth_cells,24363
 nmc_bank,timed_endpoints,39976
-nmc_bank,wire_length_um,268784
+nmc_bank,wire_length_um,268322
 nmc_top,bench_fills_per_kcycle,1000
 nmc_top,bench_nodes_per_kcycle,4000
 nmc_top,bench_pop_latency_cycles,3
 nmc_top,bench_request_latency_cycles,8
-nmc_top,cell_area_um2,4325.75
-nmc_top,core_area_um2,121143
-nmc_top,die_area_um2,121444
-nmc_top,excepted_endpoints,6312
+nmc_top,cell_area_um2,4409.2
+nmc_top,core_area_um2,126026
+nmc_top,die_area_um2,126332
+nmc_top,excepted_endpoints,6330
 nmc_top,exceptions,22
-nmc_top,hold_slack_ns,0.004618
+nmc_top,hold_slack_ns,0.003932
 nmc_top,max_delays_ns,1
 nmc_top,period_ns,1
-nmc_top,power_mw,150.112
-nmc_top,setup_slack_ns,0.013242
+nmc_top,power_mw,149.881
+nmc_top,setup_slack_ns,-0.004254
 nmc_top,synth_cells,18376
 nmc_top,timed_endpoints,61364
-nmc_top,wire_length_um,505695
+nmc_top,wire_length_um,531205

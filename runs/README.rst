@@ -230,6 +230,13 @@ are named. Hold is the worst of the slow and fast corners.
      - 9.7% of cell area
      - not recorded
      - 0
+   * - `nmc_top_eco_02 <nmc_top_eco_02.rst>`_
+     - clk trim and routed hold in the ECO stage
+     - +4.0 (sign-off), +17.9 (flat)
+     - +5.6 (sign-off), +5.9 (flat)
+     - 9.7% of cell area
+     - incremental
+     - 0
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and

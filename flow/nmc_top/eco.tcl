@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : spill SRAM clock delay on the routed top
+# eco.tcl : clock trims and spill SRAM clock delay on the routed top
 # =============================================================================
 
 source flow/lib/common.tcl
@@ -27,6 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set touched {}
+
+# -----------------------------------------------------------------------------
+# clk balance against the banks
+# -----------------------------------------------------------------------------
+
+source flow/nmc_top/clock_trim.tcl
 
 # -----------------------------------------------------------------------------
 # Spill SRAM clock delay
@@ -36,7 +43,6 @@ global_route -start_incremental
 # which alone spreads the flat clk skew past 100 ps. A BUFx4 ahead of each
 # clock pin gives back about 30 ps at SS and 20 ps at FF. The SRAM inputs
 # had 36 ps or more of hold at FF, and the read paths over 500 ps of setup.
-set touched {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
     set iterm [$inst findITerm clk]
@@ -95,6 +101,63 @@ global_route -end_incremental
 
 set drc_file $build_dir/reports/9_eco_drc.rpt
 detailed_route -output_drc $drc_file
+
+# -----------------------------------------------------------------------------
+# Hold on the routed top
+# -----------------------------------------------------------------------------
+
+# In shift the top's and the ring's registers share one clock, and the clk
+# trim brings the first nearer the second. Each endpoint that extraction
+# leaves under 5 ps of hold gets a hold buffer, and its net is routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set routed_spef $build_dir/reports/9_eco_routed.spef
+write_spef $routed_spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $routed_spef
+}
+tee -variable text -quiet {report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 5 -format end -digits 1}
+set short {}
+foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+        lappend short $pin
+    }
+}
+puts "eco: [llength $short] endpoints under 5 ps of hold on the routed layout"
+
+if {[llength $short]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set touched {}
+    foreach pin [lsort -unique $short] {
+        set iterm [$block findITerm $pin]
+        lappend touched [$iterm getNet]
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list [get_pins $pin]] \
+            -buffer_name routed_hold -net_name routed_hold_net
+        lappend touched [$iterm getNet]
+        puts "eco: hold buffer at $pin"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file
+}
 
 filler_placement $fillers
 global_connect

@@ -341,9 +341,16 @@ passes its clocks through one multiplexer for ``clk`` and one for
 The bank clock pins do not hang on the top's register tree. The top's clock
 stage gives each bank pin a branch of its own from the port and adds delay
 buffers until the bank's registers, behind the bank's own insertion delay,
-are clocked together with the top's registers. Whoever rebuilds the top must
-first write the bank's views (``make views-nmc_bank``), because the clock
-stage stops when the bank's insertion file is missing.
+are clocked together with the top's registers, as far as the placement
+estimate tells. The ECO stage then trims the balance on the routed top with
+extracted parasitics. Banks 1 and 2, nearer the port, get one BUFx2 in
+front of their taps, and the top's register tree gets three BUFx4 behind
+its ``clk`` multiplexer. The count of three is set from flat timing of the
+hierarchy (run record nmc_top_eco_02), so after a rebuild of either level
+``make flat-timing`` must be run again before the trim is trusted. Whoever
+rebuilds the top must first write the bank's views (``make views-nmc_bank``),
+because the clock and ECO stages stop when the bank's insertion file is
+missing.
 
 3.2 Insertion delays
 --------------------
@@ -351,8 +358,9 @@ stage stops when the bank's insertion file is missing.
 The insertion delays are given in the following table. A bank figure is the
 mean arrival at the bank's registers from its own clock pin, midway between
 early and late, without the SRAMs and clock gates. A top figure counts from
-the top's port. The bank figures come from the bank at the new outline, the
-top figures from layouts of the previous outline.
+the top's port, over the registers of the top or of one bank, with the
+sign-off's parasitics of the bank and extracted parasitics of the top.
+Typical-corner figures of the top were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -373,42 +381,48 @@ top figures from layouts of the previous outline.
      - 96.2
      - nmc_bank-13
    * - ``clk``, top registers from the port
-     - 480.1 to 546.0
-     - not recorded
-     - not recorded
-     - nmc_top_eco_01 (stage ``8_final``)
+     - 488.8 to 524.9 (mean 509.2)
+     - not measured
+     - 259.2 to 305.2 (mean 286.2)
+     - nmc_top_eco_02
    * - ``clk``, bank 0 registers from the top port
-     - 512.7 to 544.8
-     - not recorded
-     - not recorded
-     - nmc_top_eco_01 (stage ``8_final``)
-   * - ``clk``, top registers, mean
-     - 518
-     - not recorded
-     - 302
-     - nmc_top_clock_02
-   * - ``ring_clk``, top registers, mean
-     - 463
-     - not recorded
-     - 264
-     - nmc_top_clock_02
+     - 485.7 to 510.2 (mean 499.2)
+     - not measured
+     - 301.0 to 316.4 (mean 308.2)
+     - nmc_top_eco_02
+   * - ``clk``, bank 1 and 2 registers from the top port
+     - 484.8 to 509.5 (mean 498.5)
+     - not measured
+     - 287.9 to 303.2 (mean 295.1)
+     - nmc_top_eco_02
+   * - ``clk``, bank 3 registers from the top port
+     - 482.9 to 507.3 (mean 496.4)
+     - not measured
+     - 299.2 to 314.5 (mean 306.4)
+     - nmc_top_eco_02
+   * - ``ring_clk``, top registers from the port
+     - 447.7 to 478.2 (mean 468.6)
+     - not measured
+     - 256.1 to 268.1 (mean 258.2)
+     - nmc_top_eco_02
+   * - ``ring_clk``, bank registers from the top port
+     - 455.9 to 505.4
+     - not measured
+     - 247.6 to 318.8
+     - nmc_top_eco_02
 
-The clock tree of nmc_top_clock_02 was built again in later runs, so its two
-rows are older than the others and are the only FF figures of the top that
-are recorded. The ECO stage of nmc_top_eco_01 delayed only the spill SRAMs'
-clock pins. The flat skew of ``clk`` over both levels is 76.8 ps at SS and
-97.0 ps at FF, and that of ``shift_clk_top`` is 50.1 ps and 37.1 ps
-(nmc_top_eco_01). Inside one bank each bank shift clock spreads 33.4 ps at SS
-and 27.3 ps at FF (targets_01). The insertion delay of ``shift_clk`` in the
-bank is not measured, because ``scan_en`` reaches the clock network as data
-in the views' constraints and spoils its late arrival (nmc_bank-06).
+The flat skew of ``clk`` over both levels is 42.0 ps at SS and 57.1 ps at
+FF, that of ``ring_clk`` 57.7 ps and 71.3 ps, and that of ``shift_clk_top``
+42.0 ps and 52.5 ps (nmc_top_eco_02). Inside one bank each bank shift clock
+spreads 40.7 ps at SS and 17.6 ps at FF. The insertion delay of
+``shift_clk`` in the bank is not measured, because ``scan_en`` reaches the
+clock network as data in the views' constraints and spoils its late
+arrival (nmc_bank-06).
 
-For the new outline, ``make views-nmc_bank`` on the final bank writes the
-bank's figures, and the top's clock stage reads them and sets the bank
-branches from them. The arcs of the bank's timing views are written with
-propagated clocks, so they already hold the bank's insertion delay
-(``clk`` to ``bc_valid`` is 441.3 ps at SS and 259.5 ps at FF in
-nmc_bank-06), and it must not be added again.
+The arcs of the bank's timing views are written with propagated clocks, so
+they already hold the bank's insertion delay (``clk`` to ``bc_valid`` is
+441.3 ps at SS and 259.5 ps at FF in nmc_bank-06), and it must not be added
+again.
 
 3.3 Shift clocks
 ----------------

@@ -252,8 +252,11 @@ loaded together.
 The top's ``clk`` tree has its own trunk from the south pin. The clock pin
 of each bank hangs on a tap that is earlier than the top's register taps by
 the bank's measured insertion delay. The clock pins of the SRAMs join the
-register tree instead of a separate macro tree. Skew is held to 100 ps per
-clock, measured flat across both levels. The same rule applies to
+register tree instead of a separate macro tree. After routing, the ECO
+stage measures the arrivals with extracted parasitics and trims the bank
+branches against each other and the top's register tree against the banks,
+with delay buffers behind the top's ``clk`` multiplexer. Skew is held to
+100 ps per clock, measured flat across both levels. The same rule applies to
 ``ring_clk`` from its east pin. In shift each level's registers are clocked
 through its multiplexer from its own shift clock pin, and the skew limit
 applies to each shift clock.

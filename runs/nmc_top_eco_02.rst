@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run record nmc_top_eco_02: clk trim against the banks on the routed top
-=====================================================================
+=======================================================================
 
 On the top of run ``nmc_top_signoff_04`` the banks' registers were clocked
 50 to 100 ps after the top's (flat clk arrivals at SS: top 391.1 to 427.2 ps,

@@ -6,10 +6,14 @@ TOP_DIR     := $(BUILD)/nmc_top
 TOP_LAYOUT  := LEVEL=nmc_top $(PNR) -threads $(THREADS) -exit
 TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc_top/setup.tcl
 
-# The bank's floorplan gives the provisional abstract its outline and pins
-# until the bank's own LEF exists
+# The bank's floorplan gives the provisional abstract its outline and pins.
+# The top is laid out on the bank's own abstract and views, which the
+# bank's final stage and views rules write, so a clean build makes the bank
+# first.
 BANK_FLOORPLAN := $(wildcard $(BUILD)/nmc_bank/1_floorplan.def)
-BANK_VIEWS     := $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef $(BUILD)/nmc_bank/nmc_bank_*.lib)
+BANK_VIEWS     := $(BUILD)/nmc_bank/nmc_bank.lef $(foreach corner,slow typical fast,$(BUILD)/nmc_bank/nmc_bank_$(corner).lib)
+
+$(BUILD)/nmc_bank/nmc_bank.lef $(BUILD)/nmc_bank/8_final.def: $(BUILD)/nmc_bank/8_final.odb ;
 
 $(TOP_DIR)/nmc_bank.provisional.lef: scripts/nmc_top_bank_abstract.py doc/interface.rst $(BANK_FLOORPLAN)
 	@mkdir -p $(@D)
@@ -36,17 +40,17 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha
 endef
 
 $(eval $(call top_stage,1_floorplan,$(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef \
-    $(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef) $(BANK_VIEWS),flow/lib/floorplan.tcl,\
+    $(TOP_DIR)/nmc_bank.route.lef $(BANK_VIEWS),flow/lib/floorplan.tcl,\
     flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl))
 $(eval $(call top_stage,2_scan_swap,$(TOP_DIR)/1_floorplan.odb,flow/lib/scan_swap.tcl))
 $(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place_global.tcl))
 $(eval $(call top_stage,4_scan_stitch,$(TOP_DIR)/3_place_global.odb,flow/nmc_top/scan_stitch.tcl))
 $(eval $(call top_stage,5_place_detail,$(TOP_DIR)/4_scan_stitch.odb,flow/lib/place_detail.tcl))
-$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(wildcard $(BUILD)/nmc_bank/insertion.txt),flow/lib/cts.tcl,\
+$(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(BUILD)/nmc_bank/insertion.txt,flow/lib/cts.tcl,\
     flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
-$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb $(wildcard $(BUILD)/nmc_bank/insertion.txt),flow/nmc_top/eco.tcl,\
+$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb $(BUILD)/nmc_bank/insertion.txt,flow/nmc_top/eco.tcl,\
     flow/nmc_top/clock_trim.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
@@ -73,7 +77,7 @@ $(TOP_DIR)/nmc_top.gds: $(TOP_DIR)/gds.sha
 # Picture of the routed top
 $(TOP_DIR)/final.png: $(TOP_DIR)/9_eco.odb flow/lib/picture.tcl
 	cd $(TOP_DIR) && PICTURE_DEF=9_eco.def PICTURE_PNG=final.png \
-	    PICTURE_LEFS="$(CURDIR)/$(if $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef),$(TOP_DIR)/nmc_bank.route.lef,$(TOP_DIR)/nmc_bank.provisional.lef)" \
+	    PICTURE_LEFS="$(CURDIR)/$(TOP_DIR)/nmc_bank.route.lef" \
 	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    $(CURDIR)/flow/lib/picture.tcl > final_picture.log 2>&1
 

@@ -7,7 +7,7 @@ HANDOFF_RESULTS := $(HANDOFF_DIR)/results
 HANDOFF_MODES   := func capture mbist shift
 HANDOFF_CORNERS := slow typical fast
 
-# A top session with its parasitics holds about 3 GB and one thread
+# A top session with its parasitics holds about 0.8 GB and one thread
 HANDOFF_JOBS    ?= 3
 
 handoff_tag.slow    := SS
@@ -53,9 +53,12 @@ endef
 # -----------------------------------------------------------------------------
 
 # GDS, netlists and timing views, each redone only when the content of its
-# inputs changes. The reads below depend on none of them, so that a copy of
-# the final files handed off elsewhere (BUILD=DIR, with make's -o for the
-# final databases) never reaches back to the layout stages.
+# inputs changes. The reads below depend on none of them. In a copy of the
+# final files elsewhere (BUILD=DIR) every content stamp names the files by
+# their place in the project's build/, so each view would be redone. Such a
+# copy is handed off with make's -o for the final databases and for each
+# view in HANDOFF_VIEWS but the netlists, and a view missing from it fails
+# in the collect step.
 HANDOFF_VIEWS = $(BUILD)/nmc_bank/nmc_bank.gds $(BUILD)/nmc_top/nmc_top.gds $(BUILD)/nmc_bank/insertion.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/nmc_top/nmc_top_$(corner).lib) \
     $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v) $(BUILD)/nmc_top/nmc_bank.route.lef
@@ -108,13 +111,13 @@ $(HANDOFF_RESULTS)/%.physical.result: $(HANDOFF_RESULTS)/%.collect.result $(HAND
 	    $(call handoff_result,$(@:.result=.log))
 
 # $(call handoff_timing_rules,LEVEL,CORNER,MODE): the netlist with the
-# corner's parasitics, which the functional session reads, and the mode's SDC
+# corner's parasitics and the mode's SDC
 define handoff_timing_rules
 $(HANDOFF_RESULTS)/$(1).timing_$(2)_$(3).result: $(HANDOFF_RESULTS)/$(1).collect.result \
         $(if $(filter nmc_top,$(1)),$(HANDOFF_RESULTS)/nmc_bank.collect.result) FORCE
-	@HANDOFF_STEP=timing HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_WORK=$(HANDOFF_RESULTS) \
+	@HANDOFF_STEP=timing HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
 	    HANDOFF_LIBS="$$(call handoff_libs,$(1),$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	    $(if $(filter func,$(3)),HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
 	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(3).sdc \
 	    $(STA_READ) scripts/handoff_read.tcl > $$(@:.result=.log) 2>&1; \
 	    $$(call handoff_result,$$(@:.result=.log))
@@ -156,6 +159,8 @@ handoff: $(HANDOFF_VIEWS)
 	  echo "# constraints and Liberty views by sta (read_liberty, read_verilog, link_design, read_spef,"; \
 	  echo "# read_sdc, report_checks). Not read back: the typical and fast parasitics in the test modes"; \
 	  echo "# (slow only), insertion.txt, and the sign-off helper that the SDCs source by its path."; \
+	  echo "# A driver on a net without a load (the unused CON output of a full adder) has no wire, so"; \
+	  echo "# the extraction writes no parasitics for it. The spef lines count such drivers apart."; \
 	  echo; } > $(HANDOFF_DIR)/handoff.head
 	@python3 scripts/handoff_collect.py record --output $(HANDOFF_DIR)/handoff.txt --head $(HANDOFF_DIR)/handoff.head \
 	    $(HANDOFF_STEPS:%=$(HANDOFF_RESULTS)/%.result)

@@ -138,9 +138,12 @@ def collect_level(args):
 
     # GDS, streamed by the flow
     gds = os.path.join(build, level, f"{level}.gds")
-    shutil.copyfile(gds, os.path.join(out, f"{level}.gds"))
     blocks = {name: int(count) for name, count in (block.split(":") for block in args.blocks)}
-    gds_read(os.path.join(out, f"{level}.gds"), level, blocks)
+    if os.path.exists(gds):
+        shutil.copyfile(gds, os.path.join(out, f"{level}.gds"))
+        gds_read(os.path.join(out, f"{level}.gds"), level, blocks)
+    else:
+        verdict(False, "gds", f"{gds} missing")
 
     # Parasitics: the sign-off run's where it read this DEF, else the flow's
     run_read_def = inputs is not None and inputs.get(f"build/{level}/{args.final}.def") == digest(final_def)

@@ -41,16 +41,27 @@ proc box_list {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Ports and bus widths from the netlist's module header
+# Ports and bus widths from the netlist's module header. The header is read
+# line by line up to the first wire or instance, because one regexp over the
+# whole netlist ran for about nine minutes on the bank.
 proc netlist_ports {file module} {
-    set text [read [set handle [open $file]]]
-    close $handle
-    if {![regexp "module $module \\((.*?)\\);(.*?)\n *\[a-zA-Z_\\\\\]+\[^;\]*\\(" $text -> names body]} {
-        error "$file: no module $module"
-    }
+    set handle [open $file]
+    set found 0
     set ports {}
-    foreach {- direction range name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*(\S+);} $body] {
-        lappend ports [list $name $direction $range]
+    while {[gets $handle line] >= 0} {
+        if {!$found} {
+            set found [regexp "^module $module \\(" $line]
+            continue
+        }
+        if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*(\S+);} $line -> direction range name]} {
+            lappend ports [list $name $direction $range]
+        } elseif {[regexp {^\s*(wire|endmodule)\M|^\s*\S+\s+\S+\s*\(} $line]} {
+            break
+        }
+    }
+    close $handle
+    if {!$found} {
+        error "$file: no module $module"
     }
     return $ports
 }
@@ -191,20 +202,18 @@ if {$step eq "layout"} {
 # Timing: netlist with parasitics and one mode's SDC
 # =============================================================================
 
-# Worst slack of a path type, through a file: report_checks prints to the
-# terminal past with_output_to_variable in sta
+# Worst slack of a path type, or "" where no path is found. report_checks
+# gives one path for each group, the path delay group first, so the least
+# of them is taken.
 proc worst {path_delay} {
-    set file [file join $::env(HANDOFF_WORK) worst_[pid].txt]
-    sta::redirect_file_begin $file
+    sta::redirect_string_begin
     report_checks -path_delay $path_delay -digits 1
-    sta::redirect_file_end
-    set text [read [set handle [open $file]]]
-    close $handle
-    file delete $file
-    if {[regexp {(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $text -> slack]} {
-        return $slack
+    set text [sta::redirect_string_end]
+    set slacks [lmap {- slack} [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:VIOLATED|MET)\)} $text] {set slack}]
+    if {[llength $slacks] == 0} {
+        return ""
     }
-    return ""
+    return [tcl::mathfunc::min {*}$slacks]
 }
 
 if {$step eq "timing"} {
@@ -221,19 +230,41 @@ if {$step eq "timing"} {
         link_design $level
     }
 
-    # Parasitics, when this session reads them: every driver annotated
+    # Parasitics, judged in the functional session
     if {[info exists ::env(HANDOFF_SPEF)]} {
         guarded spef {
             read_spef $::env(HANDOFF_SPEF)
         }
-        with_output_to_variable text {report_parasitic_annotation}
-        set unannotated 0
-        foreach {- count} [regexp -all -inline {Found (\d+) unannotated} $text] {
-            incr unannotated $count
+    }
+    if {[info exists ::env(HANDOFF_SPEF)] && $mode eq "func"} {
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set text [sta::redirect_string_end]
+
+        # A driver whose net has no load (the unused CON output of a full
+        # adder) has no wire, so extraction writes nothing for it. Such a
+        # driver is counted apart and every other one must be annotated.
+        set listed 0
+        set unloaded 0
+        set missing {}
+        foreach line [split $text \n] {
+            if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+            incr listed
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1 && [llength [sta::net_load_pins [sta::Pin_net $pin]]] == 0} {
+                incr unloaded
+            } else {
+                lappend missing $name
+            }
+        }
+        set reported 0
+        foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated} $text] {
+            incr reported $count
         }
         set nets [llength [get_nets -hierarchical *]]
-        verdict [expr {$unannotated == 0 && [regexp {Found} $text]}] spef \
-            "[file tail $::env(HANDOFF_SPEF)]: $nets nets, $unannotated unannotated drivers"
+        verdict [expr {[regexp {Found} $text] && $reported == $listed && [llength $missing] == 0}] spef \
+            "[file tail $::env(HANDOFF_SPEF)]: $nets nets, $reported drivers without parasitics,\
+            $unloaded of them on nets without a load, [llength $missing] unannotated [lrange $missing 0 2]"
     }
 
     # The mode's SDC with the tree built, as the sign-off reads it

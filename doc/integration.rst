@@ -1000,8 +1000,9 @@ registers are given in full in the interface and register map, section 7.
      - Verilog with the physical-only cells, for LVS and power
      - one
    * - SPEF
-     - Parasitics of the routed layout from the kit's extraction rules
-     - one per extraction corner
+     - Parasitics of the routed layout, those of the sign-off run where it
+       ran, else from the kit's extraction rules
+     - SS, TT, FF
    * - SDC
      - The constraints of each mode
      - func, capture, shift, mbist
@@ -1023,8 +1024,11 @@ registers are given in full in the interface and register map, section 7.
        of section 2.2
      - one
 
-The kit's extraction rules hold a single corner, so one SPEF serves SS, TT
-and FF. The models are written with propagated clocks and no clock
+Each view is read back once by ``make handoff`` (the abstracts and
+netlists by OpenROAD, the GDS by KLayout, the parasitics, mode constraints
+and Liberty views by a timer), which writes ``build/handoff/handoff.txt``.
+On the signed-off layouts all 61 items passed (run record handoff_01). The
+models are written with propagated clocks and no clock
 uncertainty, since the level above applies its own (30 ps for setup, 8 ps
 for hold). A model leaves out exceptions with ``-through`` or ``-to``, which
 can only make it tighter. The SRAMs have typical views only and carry a 10%
@@ -1036,11 +1040,12 @@ read with that in mind.
 The mode files take their port reference from ``at_mean_arrival`` in the
 SDC library of the sign-off command, which a timer above must load as well.
 
-10 Figures for the new outline
-==============================
+10 Figures set by the layout
+============================
 
-The figures that are set by a layout and must be measured again on the new
-outline are given in the following table, with what sets each.
+The figures that are set by a layout, and must be measured again after a
+rebuild of either level, are given in the following table with what sets
+each. The present figures come from run record signoff_clean_01.
 
 .. list-table::
    :header-rows: 1
@@ -1049,7 +1054,7 @@ outline are given in the following table, with what sets each.
      - Set by
    * - Bank insertion delays
      - ``make views-nmc_bank`` on the final bank, read by the top's clock
-       stage
+       and ECO stages
    * - Bank pin places
      - The bank's floorplan, in the order of section 2.2, given in the pin
        table
@@ -1058,6 +1063,7 @@ outline are given in the following table, with what sets each.
    * - Chain lengths and polarity
      - The scan stitch of each level and the chain table
    * - Slacks, skew and the top's clock arrivals
-     - The whole sign-off of each level and the skew script
+     - The whole sign-off of each level, the skew script and flat timing,
+       which also decides the ECO stage's clock trim
    * - Static drop
      - The sign-off of each level, the top with a new bump file

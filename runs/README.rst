@@ -257,4 +257,7 @@ Record                                              Contents
 `scan_shift_01 <scan_shift_01.rst>`_                Scan shift simulation of the layout netlists
 `targets_01 <targets_01.rst>`_                      First measurement of the targets
 `ir_shift_01 <ir_shift_01.rst>`_                    Static drop in scan shift
+`signoff_clean_01 <signoff_clean_01.rst>`_          make signoff from a clean checkout
+`handoff_01 <handoff_01.rst>`_                      make handoff on the clean build
+`release_01 <release_01.rst>`_                      Release bars of both levels
 ==================================================  ============================================

@@ -10,8 +10,16 @@ TOP_FLOW    := $(wildcard flow/lib/common.tcl flow/lib/read_design.tcl) flow/nmc
 # The top is laid out on the bank's own abstract and views, which the
 # bank's final stage and views rules write, so a clean build makes the bank
 # first.
+# TOP_ON_BANK_VIEWS=0 places the top on the provisional abstract alone, as
+# CI does before the bank is laid out.
+TOP_ON_BANK_VIEWS ?= 1
 BANK_FLOORPLAN := $(wildcard $(BUILD)/nmc_bank/1_floorplan.def)
-BANK_VIEWS     := $(BUILD)/nmc_bank/nmc_bank.lef $(foreach corner,slow typical fast,$(BUILD)/nmc_bank/nmc_bank_$(corner).lib)
+ifeq ($(TOP_ON_BANK_VIEWS),1)
+BANK_VIEWS     := $(TOP_DIR)/nmc_bank.route.lef $(BUILD)/nmc_bank/nmc_bank.lef \
+    $(foreach corner,slow typical fast,$(BUILD)/nmc_bank/nmc_bank_$(corner).lib)
+else
+BANK_VIEWS     :=
+endif
 
 $(BUILD)/nmc_bank/nmc_bank.lef $(BUILD)/nmc_bank/8_final.def: $(BUILD)/nmc_bank/8_final.odb ;
 
@@ -40,7 +48,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha
 endef
 
 $(eval $(call top_stage,1_floorplan,$(BUILD)/synth/nmc_top/synth.v $(TOP_DIR)/nmc_bank.provisional.lef \
-    $(TOP_DIR)/nmc_bank.route.lef $(BANK_VIEWS),flow/lib/floorplan.tcl,\
+    $(BANK_VIEWS),flow/lib/floorplan.tcl,\
     flow/lib/tapcell.tcl flow/lib/pdn.tcl flow/nmc_top/floorplan.tcl flow/nmc_top/pdn.tcl))
 $(eval $(call top_stage,2_scan_swap,$(TOP_DIR)/1_floorplan.odb,flow/lib/scan_swap.tcl))
 $(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place_global.tcl))

@@ -54,7 +54,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 
 .PHONY: ci-place-nmc_top ci-checks
 ci-place-nmc_top: ci-flow
-	$(MAKE) --no-print-directory place-nmc_top
+	$(MAKE) --no-print-directory place-nmc_top TOP_ON_BANK_VIEWS=0
 
 ci-checks: ci-place-nmc_top
 	$(MAKE) --no-print-directory ci-floorplan \

@@ -25,7 +25,7 @@ define bench_summary
 	done; exit $$failed
 endef
 
-.PHONY: bench bench-verilator xcheck
+.PHONY: bench bench-bank bench-verilator xcheck
 
 # -----------------------------------------------------------------------------
 # Poppy, four states, one compile and run per test
@@ -38,6 +38,23 @@ $(BENCH_DIR)/poppy/%.run: FORCE
 	@mkdir -p $(@D)
 	-$(SIM) sim -f tb/files.f --top nmc_tb --seed $(BENCH_SEED) --threads 1 --build-threads 1 \
 	    +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(@D)/$*.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Poppy, bank testbench at the bank's own ports
+# -----------------------------------------------------------------------------
+
+BANK_TESTS   := reset traffic ecc mbist
+bank_sources := tb/nmc_ref_model.sv tb/nmc_ring_agent.sv tb/nmc_bank_tb.sv
+
+bench-bank:
+	@mkdir -p $(BENCH_DIR)/bank
+	@failed=0; for t in $(BANK_TESTS); do \
+	    log=$(BENCH_DIR)/bank/$$t.log; \
+	    $(SIM) sim -f tb/rtl.f $(bank_sources) --top nmc_bank_tb --seed $(BENCH_SEED) --threads 1 \
+	        --build-threads 1 +test=$$t +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $$log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $$log; then echo "bank $$t: pass"; \
+	    else echo "bank $$t: FAIL"; grep -m5 '^ERROR' $$log | sed 's/^/    /'; failed=1; fi; \
+	done; exit $$failed
 
 # -----------------------------------------------------------------------------
 # Verilator, as the sign-off runs the bench

@@ -94,6 +94,17 @@ name  = "fakeram7_256x32"
 model = "model/sram/fakeram7_256x32.v"
 
 # -----------------------------------------------------------------------------
+# Bank testbench
+# -----------------------------------------------------------------------------
+
+# Drives the bank's ports directly. The top's bench sees them only through
+# the top, which keeps its own ports closed while a bank is in reset or BIST.
+[[extra_bench]]
+top      = "nmc_bank_tb"
+files    = ["tb/nmc_ref_model.sv", "tb/nmc_ring_agent.sv", "tb/nmc_bank_tb.sv"]
+plusargs = ["+test=reset", "+test=traffic", "+test=ecc", "+test=mbist"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

@@ -17,6 +17,7 @@ module nmc_tb;
   localparam int PEND_WINDOW     = 10;     // ring edges a transfer may stay pending
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;  // March C-, two backgrounds, 256 words
   localparam int RESET_SETTLE    = 4;      // clk edges from rst_n low to a quiet block
+  localparam int READY_HOLD      = 6;      // clk edges after rst_n rises with every ready low
   localparam int FILL_SHADOW     = 20;     // fills this close to a reset may be lost
   localparam int SATURATE_READS  = 65600;  // reads between captures past the 16-bit counters
   localparam int MAX_REPORTS     = 30;
@@ -441,7 +442,7 @@ module nmc_tb;
       rst_purge_due = 1'b0;
     end
     if ((rst_active && cycle >= rst_fall_edge + RESET_SETTLE) ||
-        (!rst_active && cycle > rst_rise_edge && cycle <= rst_rise_edge + 2)) begin
+        (!rst_active && cycle > rst_rise_edge && cycle <= rst_rise_edge + READY_HOLD)) begin
       if (req_ready != '0)   fail($sformatf("req_ready %04h in reset", req_ready));
       if (spill_ready != '0) fail($sformatf("spill_ready %04h in reset", spill_ready));
       if (fill_ready)        fail("fill_ready in reset");

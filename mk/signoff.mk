@@ -10,14 +10,23 @@ SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_b
 # runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-nmc_bank signoff-nmc_top own-checks
+.PHONY: signoff signoff-nmc_bank signoff-nmc_bank-current signoff-nmc_top own-checks
 signoff: signoff-nmc_top
 	@$(MAKE) --no-print-directory own-checks
 
 signoff-nmc_bank: gds-nmc_bank views-nmc_bank
 	signoff run signoff/nmc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	@python3 scripts/signoff_current.py nmc_bank --build $(BUILD) --stamp
 
-signoff-nmc_top: signoff-nmc_bank gds-nmc_top
+# The top needs the bank's run, which is repeated only when an input that
+# the run recorded, or its configuration, has changed since, or when flags
+# are given
+signoff-nmc_bank-current: gds-nmc_bank views-nmc_bank
+	@if [ -n "$(SIGNOFF_FLAGS)" ] || ! python3 scripts/signoff_current.py nmc_bank --build $(BUILD); then \
+	    $(MAKE) --no-print-directory signoff-nmc_bank; \
+	fi
+
+signoff-nmc_top: signoff-nmc_bank-current gds-nmc_top
 	signoff run signoff/nmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and a miss fails the target at the end, whether or

@@ -530,8 +530,11 @@ in the following table.
      - South and east
      - Both asserted together for 8 ``ring_clk`` cycles (80 ``clk`` cycles)
 
-Every ready output is low during a reset and for at least six ``clk`` cycles
-after ``rst_n`` rises. Only the power-up reset clears the hash masks,
+Every ready output of the top is low during a reset and for at least six
+``clk`` cycles after ``rst_n`` rises. Each bank takes ``rst_n`` at its own
+pin and synchronizes it as the top does, so a bank's ``fill_ready`` rises
+on the third ``clk`` edge after ``rst_n`` rises, when the top's fill
+distributor leaves reset as well. Only the power-up reset clears the hash masks,
 ``ERR_INJECT``, the captured ECC counts and the transfers between the
 domains. The effect of each reset is given in the interface and register
 map, section 9, and the derivation of the lengths in the specification,
@@ -1039,6 +1042,36 @@ read with that in mind.
 
 The mode files take their port reference from ``at_mean_arrival`` in the
 SDC library of the sign-off command, which a timer above must load as well.
+
+``make handoff`` also gathers the timing and drop reports of each level in
+``build/handoff/LEVEL/reports/``, and judges every figure against its limit
+in ``reports/summary.txt``. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Source
+     - Contents
+   * - ``timing/MODE/CORNER/setup.rpt``, ``hold.rpt``
+     - Sign-off run
+     - Worst paths of each path group in func, capture, mbist and shift at
+       SS, TT and FF
+   * - ``ports/CORNER_MODE.rpt``
+     - Hand-off timing sessions
+     - The five worst paths from the inputs and to the outputs, setup and
+       hold, against the port budgets (func at SS, TT and FF, the test modes
+       at SS)
+   * - ``flat/*.txt``
+     - Flat timing of the hierarchy (top only)
+     - Setup at SS, hold at SS and FF, in every mode, with each bank's own
+       hold inside the hierarchy
+   * - ``ir/VDD.log``, ``ir/VSS.log``
+     - Sign-off run
+     - Static drop at the workload's power
+   * - ``ir_shift/*.log``
+     - Shift-mode drop check
+     - Static drop at the scan shift simulation's power, scaled by 1.25
 
 10 Figures set by the layout
 ============================

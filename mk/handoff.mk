@@ -118,7 +118,7 @@ $(HANDOFF_RESULTS)/$(1).timing_$(2)_$(3).result: $(HANDOFF_RESULTS)/$(1).collect
 	@HANDOFF_STEP=timing HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
 	    HANDOFF_LIBS="$$(call handoff_libs,$(1),$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(3).sdc \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(3).sdc HANDOFF_PORTS=$(HANDOFF_RESULTS)/$(1).ports_$(2)_$(3).rpt \
 	    $(STA_READ) scripts/handoff_read.tcl > $$(@:.result=.log) 2>&1; \
 	    $$(call handoff_result,$$(@:.result=.log))
 endef
@@ -139,9 +139,21 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rules,$(level),$(corner)))))
 
+# $(call handoff_reports_rules,LEVEL): the sign-off's timing and drop
+# reports, the port paths of the timing sessions, flat timing and the drop
+# in shift, each against its limit
+define handoff_reports_rules
+$(HANDOFF_RESULTS)/$(1).reports.result: $(foreach session,$(handoff_sessions),$(HANDOFF_RESULTS)/$(1).timing_$(session).result) FORCE
+	@python3 scripts/handoff_reports.py --level $(1) --build $(BUILD) --out $(HANDOFF_DIR)/$(1) \
+	    --results $(HANDOFF_RESULTS) --modes $(HANDOFF_MODES) > $$(@:.result=.log) 2>&1; \
+	    $$(call handoff_result,$$(@:.result=.log))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_reports_rules,$(level))))
+
 HANDOFF_STEPS = $(foreach level,$(LEVELS),$(level).collect $(level).layout $(level).physical \
     $(foreach session,$(handoff_sessions),$(level).timing_$(session)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(level).model_$(corner)))
+    $(foreach corner,$(HANDOFF_CORNERS),$(level).model_$(corner)) $(level).reports)
 
 # -----------------------------------------------------------------------------
 # Hand-off
@@ -161,6 +173,9 @@ handoff: $(HANDOFF_VIEWS)
 	  echo "# (slow only), insertion.txt, and the sign-off helper that the SDCs source by its path."; \
 	  echo "# A driver on a net without a load (the unused CON output of a full adder) has no wire, so"; \
 	  echo "# the extraction writes no parasitics for it. The spef lines count such drivers apart."; \
+	  echo "# handoff/LEVEL/reports holds the sign-off's timing and drop reports, the port paths of the"; \
+	  echo "# timing sessions, flat timing and the drop in scan shift, each judged against its limit"; \
+	  echo "# in reports/summary.txt."; \
 	  echo; } > $(HANDOFF_DIR)/handoff.head
 	@python3 scripts/handoff_collect.py record --output $(HANDOFF_DIR)/handoff.txt --head $(HANDOFF_DIR)/handoff.head \
 	    $(HANDOFF_STEPS:%=$(HANDOFF_RESULTS)/%.result)

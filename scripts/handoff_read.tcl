@@ -281,6 +281,21 @@ if {$step eq "timing"} {
     verdict [expr {$setup ne "" && $hold ne ""}] report_checks \
         "$corner $mode: worst setup slack [expr {$setup eq "" ? "none" : "$setup ps"}],\
         hold [expr {$hold eq "" ? "none" : "$hold ps"}] (judged by sign-off, not here)"
+
+    # Port budgets, the worst five paths each way
+    if {[info exists ::env(HANDOFF_PORTS)]} {
+        set handle [open $::env(HANDOFF_PORTS) w]
+        foreach {side check} {inputs max inputs min outputs max outputs min} {
+            set name [expr {$check eq "max" ? "setup" : "hold"}]
+            set ends [expr {$side eq "inputs" ? [list -from [all_inputs -no_clocks]] : [list -to [all_outputs]]}]
+            sta::redirect_string_begin
+            report_checks -path_delay $check {*}$ends -group_path_count 5 -endpoint_path_count 1 -digits 1
+            puts $handle "# $side $name, $corner $mode (ps)"
+            puts $handle [sta::redirect_string_end]
+        }
+        close $handle
+        verdict 1 ports "$corner $mode: port paths written to [file tail $::env(HANDOFF_PORTS)]"
+    }
     finish
 }
 

@@ -260,4 +260,7 @@ Record                                              Contents
 `signoff_clean_01 <signoff_clean_01.rst>`_          make signoff from a clean checkout
 `handoff_01 <handoff_01.rst>`_                      make handoff on the clean build
 `release_01 <release_01.rst>`_                      Release bars of both levels
+`nmc_top_eco_03 <nmc_top_eco_03.rst>`_              Setup repair on the routed top, a trial
+`signoff_clean_02 <signoff_clean_02.rst>`_          Rebuild from committed files, bank testbench
+`handoff_02 <handoff_02.rst>`_                      make handoff with the timing and drop reports
 ==================================================  ============================================

@@ -90,7 +90,13 @@ simulation (5,748 cycles), the shift-mode drop (top 0.270%, banks at most
 whole runs, so the flat skew of the top was read with OpenROAD's
 extraction of the top (clk 42.0 ps at SS and 57.1 ps at FF, ring_clk
 57.7 and 71.3 ps); flat timing already read the sign-off's parasitics of
-both levels.
+both levels. ``make targets-nmc_top`` after the second whole runs, with
+the sign-off's parasitics, read the figures of signoff_clean_01: clk
+46.4 ps at SS and 52.6 ps at FF, ring_clk 59.2 and 77.7 ps,
+shift_clk_top 42.3 and 55.3 ps, all 17 items passed.
+
+``make ci`` (``.ci/run`` with an empty HOME) passed all 8 steps in a fresh
+clone at commit ``8015ce8`` in 9 min 11 s.
 
 5 Not run, and weaknesses
 =========================

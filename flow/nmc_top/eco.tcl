@@ -108,7 +108,10 @@ detailed_route -output_drc $drc_file
 
 # In shift the top's and the ring's registers share one clock, and the clk
 # trim brings the first nearer the second. Each endpoint that extraction
-# leaves under 5 ps of hold gets a hold buffer, and its net is routed again.
+# leaves under 10 ps of hold gets a hold buffer, and its net is routed again.
+# Nearly all of them are scan inputs fed straight from the neighbouring
+# flop, which have setup to spare in every mode.
+set hold_floor 10
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set routed_spef $build_dir/reports/9_eco_routed.spef
@@ -116,15 +119,15 @@ write_spef $routed_spef
 foreach scene {slow fast} {
     read_spef -corner $scene $routed_spef
 }
-tee -variable text -quiet {report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max 5 -format end -digits 1}
+tee -variable text -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_floor -format end -digits 1]
 set short {}
 foreach line [split $text \n] {
     if {[regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
         lappend short $pin
     }
 }
-puts "eco: [llength $short] endpoints under 5 ps of hold on the routed layout"
+puts "eco: [llength $short] endpoints under $hold_floor ps of hold on the routed layout"
 
 if {[llength $short]} {
     global_route -start_incremental

@@ -237,6 +237,20 @@ are named. Hold is the worst of the slow and fast corners.
      - 9.7% of cell area
      - incremental
      - 0
+   * - `nmc_top_eco_03 <nmc_top_eco_03.rst>`_
+     - setup repair on the routed top, scratch session, not taken
+     - -2.8 to +2.4 (OpenROAD extraction)
+     - unchanged
+     - unchanged
+     - incremental
+     - not checked
+   * - `nmc_top_eco_04 <nmc_top_eco_04.rst>`_
+     - routed hold floor of 10 ps in the ECO stage
+     - +4.0 (sign-off), +18.8 (flat)
+     - +9.4 (sign-off), +9.4 (flat)
+     - 9.86% of cell area
+     - incremental
+     - 0
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and
@@ -263,4 +277,6 @@ Record                                              Contents
 `nmc_top_eco_03 <nmc_top_eco_03.rst>`_              Setup repair on the routed top, a trial
 `signoff_clean_02 <signoff_clean_02.rst>`_          Rebuild from committed files, bank testbench
 `handoff_02 <handoff_02.rst>`_                      make handoff with the timing and drop reports
+`handoff_03 <handoff_03.rst>`_                      make handoff of the release 1.1 layouts
+`release_02 <release_02.rst>`_                      Release bars of both levels, release 1.1
 ==================================================  ============================================

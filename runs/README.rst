@@ -279,4 +279,5 @@ Record                                              Contents
 `handoff_02 <handoff_02.rst>`_                      make handoff with the timing and drop reports
 `handoff_03 <handoff_03.rst>`_                      make handoff of the release 1.1 layouts
 `release_02 <release_02.rst>`_                      Release bars of both levels, release 1.1
+`signoff_clean_03 <signoff_clean_03.rst>`_          make signoff from a clean checkout, release 1.1
 ==================================================  ============================================

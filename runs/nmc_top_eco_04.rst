@@ -79,7 +79,6 @@ net changed. The hold cells in the input cones grew from 379 to 381 um2.
 ==========
 
 The setup margin is not improved by this change; run record
-nmc_top_eco_03 gives the reason. No single ``make signoff`` ran on this
-layout: the layouts were made by ``make`` from committed files in the
-build of signoff_clean_02, and the top's whole run, the release runs
-(run record release_02) and the own checks above were run one by one.
+nmc_top_eco_03 gives the reason. The checks above were run one by one in
+the build of signoff_clean_02; one ``make signoff`` from a clean checkout
+on the same layout followed (run record signoff_clean_03).

@@ -1,9 +1,11 @@
 # =============================================================================
-# checks.mk : floorplan and scan target checks of the placed levels
+# checks.mk : floorplan and scan checks of the built levels
 # =============================================================================
 
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 FLOORPLAN_CASES := tests/cases/floorplan
+SCAN_LINK_PROOF := scripts/scan_link_proof.py
+SCAN_LINK_CASES := tests/cases/scan_link
 
 # The bank's utilization band holds for the routed layout
 BANK_DEF        ?= $(lastword $(wildcard $(BUILD)/nmc_bank/5_place_detail.def $(BUILD)/nmc_bank/8_final.def))
@@ -31,6 +33,21 @@ check-floorplan-nmc_bank:
 
 check-floorplan-nmc_top:
 	$(call floorplan_check,nmc_top,$(TOP_DEF),$(BANK_LEF),$(FLOORPLAN_ITEMS),$(BUILD)/checks/floorplan_nmc_top.log)
+
+# -----------------------------------------------------------------------------
+# Scan links
+# -----------------------------------------------------------------------------
+
+# Neither netlist is a prerequisite: the script reports a missing one as a
+# failure, and a rule would rebuild the layouts
+.PHONY: scan-link-proof
+scan-link-proof:
+	@mkdir -p $(BUILD)/checks
+	@log=$(BUILD)/checks/scan_link.log; \
+	python3 $(SCAN_LINK_PROOF) --bank $(BUILD)/nmc_bank/nmc_bank.v \
+	    --top $(BUILD)/nmc_top/nmc_top.v > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $$log || tail -5 $$log; \
+	[ $$status -eq 0 ] && grep -q '^PASS ' $$log && ! grep -q '^FAIL ' $$log
 
 # -----------------------------------------------------------------------------
 # Self-test
@@ -64,6 +81,37 @@ check-floorplan-selftest:
 	done < $(FLOORPLAN_CASES)/cases.txt; \
 	echo "floorplan self-test: $$total cases, $$wrong wrong"; \
 	[ $$wrong -eq 0 ]
+
+# A case passes when the script fails with the listed item and a figure
+# matching the listed expression, or passes outright where the outcome is
+# PASS. The item is matched as written, brackets included.
+.PHONY: scan-link-selftest
+scan-link-selftest:
+	@mkdir -p $(BUILD)/checks/selftest/scan_link
+	@wrong=0; total=0; \
+	while read -r name bank top outcome figure; do \
+	    case "$$name" in ''|'#'*) continue ;; esac; \
+	    total=$$((total + 1)); \
+	    log=$(BUILD)/checks/selftest/scan_link/$$name.log; \
+	    python3 $(SCAN_LINK_PROOF) --bank $(SCAN_LINK_CASES)/$$bank \
+	        --top $(SCAN_LINK_CASES)/$$top > $$log 2>&1; status=$$?; \
+	    passes=$$(grep -c '^PASS ' $$log); failures=$$(grep -c '^FAIL ' $$log); \
+	    if [ "$$outcome" = PASS ]; then \
+	        if [ $$status -eq 0 ] && [ $$passes -gt 0 ] && [ $$failures -eq 0 ]; then result=ok; else result=WRONG; fi; \
+	        line="$$passes PASS, $$failures FAIL"; \
+	    else \
+	        line=$$(ITEM="$$outcome" FIGURE="$$figure" \
+	            awk '$$1 == "FAIL" && $$2 == ENVIRON["ITEM"] && $$3 ~ ("^" ENVIRON["FIGURE"])' $$log | \
+	            head -1 | tr -s ' '); \
+	        if [ $$status -ne 0 ] && [ -n "$$line" ]; then result=ok; else result=WRONG; fi; \
+	        [ -n "$$line" ] || line=$$(grep '^FAIL ' $$log | head -3 | tr -s ' ' | paste -sd ';' -); \
+	        [ -n "$$line" ] || line="$$passes PASS, $$failures FAIL"; \
+	    fi; \
+	    [ $$result = ok ] || wrong=$$((wrong + 1)); \
+	    printf '%-5s %-18s %-20s %s\n' $$result $$name "$$outcome" "$$line"; \
+	done < $(SCAN_LINK_CASES)/cases.txt; \
+	echo "scan link self-test: $$total cases, $$wrong wrong"; \
+	[ $$wrong -eq 0 ] && [ $$total -gt 0 ]
 
 # -----------------------------------------------------------------------------
 # CI

@@ -60,4 +60,5 @@ ci-checks: ci-place-nmc_top
 	$(MAKE) --no-print-directory ci-floorplan \
 	    BANK_DEF=$(BUILD)/nmc_bank/4_scan_stitch.def TOP_DEF=$(BUILD)/nmc_top/5_place_detail.def
 	$(MAKE) --no-print-directory targets-selftest
+	$(MAKE) --no-print-directory scan-link-selftest
 	$(MAKE) --no-print-directory xcheck

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : clock trims and spill SRAM clock delay on the routed top
+# eco.tcl : clock trims, SRAM clock delay and routed repairs of the top
 # =============================================================================
 
 source flow/lib/common.tcl
@@ -103,42 +103,91 @@ set drc_file $build_dir/reports/9_eco_drc.rpt
 detailed_route -output_drc $drc_file
 
 # -----------------------------------------------------------------------------
-# Hold on the routed top
+# Hold and setup on the routed top
 # -----------------------------------------------------------------------------
 
-# In shift the top's and the ring's registers share one clock, and the clk
-# trim brings the first nearer the second. Each endpoint that extraction
-# leaves under 10 ps of hold gets a hold buffer, and its net is routed again.
-# Nearly all of them are scan inputs fed straight from the neighbouring
-# flop, which have setup to spare in every mode.
-set hold_floor 10
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set routed_spef $build_dir/reports/9_eco_routed.spef
-write_spef $routed_spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $routed_spef
-}
-tee -variable text -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_floor -format end -digits 1]
-set short {}
-foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
-        lappend short $pin
-    }
-}
-puts "eco: [llength $short] endpoints under $hold_floor ps of hold on the routed layout"
+# Three edits on the extracted top, routed together afterwards:
+#  1. hold cells on input cones short of setup step down in size while their
+#     paths keep 15 ps of hold (hold_trim.tcl);
+#  2. a setup repair by sizing and buffering, the hold cells untouched, for
+#     paths under 30 ps such as the fill bus into the far bank and the
+#     request heads behind the trimmed cones;
+#  3. each endpoint under 10 ps of hold gets a hold buffer. In shift the
+#     top's and the ring's registers share one clock, and the clk trim
+#     brings the first nearer the second; nearly all such endpoints are scan
+#     inputs fed straight from the neighbouring flop, which have setup to
+#     spare in every mode.
+# A second round on the new extraction takes the steps that the first
+# round's readings refused, since the repair and the rerouted nets move hold
+# on the input cones by 10 ps and more.
+set repair_setup 30
+set trim_setup   40
+set trim_hold    15
+set hold_floor   10
 
-if {[llength $short]} {
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+proc hold_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match HB* [$master getName]]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         }
     }
-    set touched {}
+    return $area
+}
+
+# Outside shift the scan links between banks carry no data on clk
+# (scan_held.sdc), so the repair leaves them to the shift clocks
+set scan_links [get_pins {u_bank0/scan_in[*] u_bank1/scan_in[*] u_bank2/scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $scan_links
+set_false_path -hold -from [get_clocks clk] -to $scan_links
+
+define_process_corner -ext_model_index 0 X
+set routed_spef $build_dir/reports/9_eco_routed.spef
+foreach round {1 2} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $routed_spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $routed_spef
+    }
+    puts [format "eco: round %d, hold cells %.1f um2" $round [hold_cell_area]]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # Masters and places before the edits, to find what they changed
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+
+    # 1. Hold cells on the input cones
+    source flow/nmc_top/hold_trim.tcl
+
+    # 2. Setup repair, hold cells held
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            lappend held [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $held]
+    set_opt_config -area_per_period 20
+    repair_timing -setup -setup_margin $repair_setup -skip_last_gasp -skip_buffer_removal
+    unset_dont_touch [get_cells $held]
+
+    # 3. Hold floor
+    tee -variable text -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_floor -format end -digits 1]
+    set short {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+            lappend short $pin
+        }
+    }
+    puts "eco: round $round, [llength $short] endpoints under $hold_floor ps of hold"
+    set touched $trim_touched
     foreach pin [lsort -unique $short] {
         set iterm [$block findITerm $pin]
         lappend touched [$iterm getNet]
@@ -147,12 +196,35 @@ if {[llength $short]} {
         lappend touched [$iterm getNet]
         puts "eco: hold buffer at $pin"
     }
+
+    # Cells that the edits added, resized or moved; the rest stay where they are
+    set changed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] \
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$iterm isClocked]} {
+                lappend touched $net
+            }
+        }
+    }
+    puts "eco: round $round, $changed cells added or changed"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    foreach net $touched {
+    foreach net [lsort -unique $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -161,6 +233,7 @@ if {[llength $short]} {
     global_route -end_incremental
     detailed_route -output_drc $drc_file
 }
+puts [format "eco: hold cells %.1f um2 after the routed edits" [hold_cell_area]]
 
 filler_placement $fillers
 global_connect

@@ -394,6 +394,15 @@ and ``ring_clk`` and holds the functional inputs. Since
 inputs carry no data in those modes and are timed as static inputs, with a
 1 ns bound and no hold check.
 
+For the same reason the scan links between banks carry no data outside
+shift. The banks' timing views keep the scan input's setup without the
+``scan_en`` condition, and a link from a bank's lockup latch to the next
+bank's first scan input would be timed at half a ``clk`` cycle. In func,
+capture and mbist each link therefore carries the 1 ns bound of a crossing
+and no hold check. The netlists of both levels show that each bank
+``scan_in`` reaches only scan inputs whose select follows ``scan_en``
+(``make scan-link-proof``).
+
 The chains of each level are balanced within 5% of each other. The shift
 simulation shifts patterns through every chain of the final netlists with
 the staggered clocks, and the BIST runs on the final netlists as well. A
@@ -559,6 +568,12 @@ Scan                       2 ns (40% of 5 ns)      2 ns          shift
 =========================  ======================  ============  ======================
 
 The fill budget is the largest because the L1 sits across the cluster.
+
+With a minimum of 0 ns and derates on both clock paths, every input cone
+needs hold cells, and a hold cell costs about two and a half times as much
+at SS as it gives at FF. The layout stages size them from estimates, and
+the top's ECO stage steps each one down on the routed, extracted top for as
+long as its paths keep 15 ps of hold, wherever its setup is short of 40 ps.
 
 9.2 Bank
 --------

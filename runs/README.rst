@@ -251,6 +251,13 @@ are named. Hold is the worst of the slow and fast corners.
      - 9.86% of cell area
      - incremental
      - 0
+   * - `nmc_top_eco_05 <nmc_top_eco_05.rst>`_
+     - input cones' hold cells sized to the routed hold, setup repair, scan links between banks bounded outside shift
+     - +24.4 (sign-off), +27.8 (flat)
+     - +9.4 (sign-off), +9.7 (flat)
+     - 9.77% of cell area
+     - incremental
+     - 0
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and

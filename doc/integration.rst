@@ -610,12 +610,17 @@ The functional outputs of bank ``k`` (its ``bc_*`` bits) are timed against
 against ``shift_clk_top``. ``test_mode`` is static and ``scan_en`` changes
 only while every clock is stopped (section 7.2).
 
-The port registers lie within 16.3 ps of the mean arrival at SS, against a
-limit of 50 ps (nmc_top_signoff_03). Timed flat, with the banks' registers
-counted into the mean, the input paths into the request and fill skid
-buffers miss setup by 13.1 ps (nmc_top_signoff_03). This miss stands as an
-open item of the project. A level above that takes its reference from the
-flat mean must allow for it.
+Outside shift the scan links between banks (from ``u_bank<k>/scan_out``
+to ``u_bank<k-1>/scan_in``) carry no data, since ``scan_en`` deselects
+every scan input. They keep a 1 ns bound without hold check in func,
+capture and mbist, and are timed against the shift clocks in shift. A level
+above that times the banks by their views must apply the same exception.
+
+The port registers lie within 25.4 ps of the mean arrival, against a
+limit of 50 ps. Timed flat, with the banks' registers counted into the
+mean, the input paths meet setup by 23.6 ps at SS and hold by 9.4 ps at FF
+(run record signoff_clean_04), so a level above may take its reference from either
+mean.
 
 5.2 Bank
 --------
@@ -683,9 +688,10 @@ shows whether they hold.
 5.3 Timing results
 ------------------
 
-The sign-off slacks of the previous outline are given in the following
-table, as the worst over all modes. They are estimates, because the SRAM
-paths are timed on the SRAMs' typical-only views with a 10% derate.
+The sign-off slacks of the released layouts are given in the following
+table, as the worst over the modes named. They are estimates, because the
+SRAM paths are timed on the SRAMs' typical-only views with a 10% derate.
+Section 9 lists the full reports.
 
 .. list-table::
    :header-rows: 1
@@ -693,21 +699,24 @@ paths are timed on the SRAMs' typical-only views with a 10% derate.
    * - Figure
      - ``nmc_bank``
      - ``nmc_top``
-     - Run
-   * - Setup at SS
-     - +36.6 ps
-     - +13.2 ps (func)
-     - nmc_bank-10, nmc_top_signoff_03
-   * - Hold at SS and FF
-     - +11.4 ps (FF)
-     - +4.6 ps (func, FF)
-     - nmc_bank-10, nmc_top_signoff_03
-   * - Shift setup and hold at SS
-     - within the figures above
-     - +175.0 ps and +26.9 ps
-     - nmc_top_signoff_03
+   * - Setup at SS, func, capture and mbist
+     - +53.4 ps
+     - +24.4 ps
+   * - Setup at SS, shift
+     - +53.4 ps or more
+     - +252.2 ps
+   * - Hold at SS, every mode
+     - +38.9 ps
+     - +22.9 ps
+   * - Hold at FF, every mode
+     - +12.1 ps
+     - +9.4 ps
+   * - Flat setup at SS and hold at FF
+     - part of the top's figures
+     - +23.6 ps and +9.4 ps
 
-The slacks of the new outline are given by the whole sign-off of each level.
+The figures come from run nmc_bank-13 for the bank and from run
+nmc_top_eco_05 and the whole runs of run record signoff_clean_04 for the top.
 
 6 Power grid, bumps and keep-out
 ================================

@@ -253,8 +253,8 @@ are named. Hold is the worst of the slow and fast corners.
      - 0
    * - `nmc_top_eco_05 <nmc_top_eco_05.rst>`_
      - input cones' hold cells sized to the routed hold, setup repair, scan links between banks bounded outside shift
-     - +24.4 (sign-off), +27.8 (flat)
-     - +9.4 (sign-off), +9.7 (flat)
+     - +24.4 (sign-off), +23.6 (flat)
+     - +9.4 (sign-off), +9.4 (flat)
      - 9.77% of cell area
      - incremental
      - 0
@@ -287,4 +287,6 @@ Record                                              Contents
 `handoff_03 <handoff_03.rst>`_                      make handoff of the release 1.1 layouts
 `release_02 <release_02.rst>`_                      Release bars of both levels, release 1.1
 `signoff_clean_03 <signoff_clean_03.rst>`_          make signoff from a clean checkout, release 1.1
+`signoff_clean_04 <signoff_clean_04.rst>`_          make signoff from a clean checkout, release 1.2
+`release_03 <release_03.rst>`_                      Release bars of both levels, release 1.2
 ==================================================  ============================================

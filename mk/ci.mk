@@ -61,4 +61,5 @@ ci-checks: ci-place-nmc_top
 	    BANK_DEF=$(BUILD)/nmc_bank/4_scan_stitch.def TOP_DEF=$(BUILD)/nmc_top/5_place_detail.def
 	$(MAKE) --no-print-directory targets-selftest
 	$(MAKE) --no-print-directory scan-link-selftest
+	$(MAKE) --no-print-directory handoff-reports-selftest
 	$(MAKE) --no-print-directory xcheck

@@ -139,13 +139,14 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rules,$(level),$(corner)))))
 
-# $(call handoff_reports_rules,LEVEL): the sign-off's timing and drop
-# reports, the port paths of the timing sessions, flat timing and the drop
-# in shift, each against its limit
+# $(call handoff_reports_rules,LEVEL): the sign-off's figures with the
+# timing sessions' read-back beside them, flat timing and the drop in shift,
+# each with its limit and source
 define handoff_reports_rules
 $(HANDOFF_RESULTS)/$(1).reports.result: $(foreach session,$(handoff_sessions),$(HANDOFF_RESULTS)/$(1).timing_$(session).result) FORCE
 	@python3 scripts/handoff_reports.py --level $(1) --build $(BUILD) --out $(HANDOFF_DIR)/$(1) \
-	    --results $(HANDOFF_RESULTS) --modes $(HANDOFF_MODES) > $$(@:.result=.log) 2>&1; \
+	    --results $(HANDOFF_RESULTS) --modes $(HANDOFF_MODES) --sessions $(handoff_sessions) \
+	    $(if $(filter nmc_bank,$(1)),--places $$(IR_SHIFT_BANKS)) > $$(@:.result=.log) 2>&1; \
 	    $$(call handoff_result,$$(@:.result=.log))
 endef
 
@@ -173,9 +174,49 @@ handoff: $(HANDOFF_VIEWS)
 	  echo "# (slow only), insertion.txt, and the sign-off helper that the SDCs source by its path."; \
 	  echo "# A driver on a net without a load (the unused CON output of a full adder) has no wire, so"; \
 	  echo "# the extraction writes no parasitics for it. The spef lines count such drivers apart."; \
-	  echo "# handoff/LEVEL/reports holds the sign-off's timing and drop reports, the port paths of the"; \
-	  echo "# timing sessions, flat timing and the drop in scan shift, each judged against its limit"; \
-	  echo "# in reports/summary.txt."; \
+	  echo "# handoff/LEVEL/reports holds the sign-off's timing and drop reports, flat timing and the"; \
+	  echo "# drop in scan shift. Its summary.txt lists each figure with the specification's limit and"; \
+	  echo "# its source, the sign-off run (report.json) or the project's own check (make flat-timing,"; \
+	  echo "# make ir-shift). The figures are judged by the sign-off and the own checks alone, whose"; \
+	  echo "# verdicts are quoted as written. Beside the sign-off's setup and hold stands the worst"; \
+	  echo "# slack of the hand-off's own timing session, as a read-back without a limit."; \
 	  echo; } > $(HANDOFF_DIR)/handoff.head
 	@python3 scripts/handoff_collect.py record --output $(HANDOFF_DIR)/handoff.txt --head $(HANDOFF_DIR)/handoff.head \
 	    $(HANDOFF_STEPS:%=$(HANDOFF_RESULTS)/%.result)
+
+# -----------------------------------------------------------------------------
+# Self-test of the summary
+# -----------------------------------------------------------------------------
+
+HANDOFF_CASES := tests/cases/handoff_reports
+
+# A case copies the cut-down build, removes one file or edits it with sed,
+# and passes when the summary fails with the listed item and text, or
+# passes outright where the outcome is PASS
+.PHONY: handoff-reports-selftest
+handoff-reports-selftest:
+	@rm -rf $(HANDOFF_DIR)/selftest; mkdir -p $(HANDOFF_DIR)/selftest
+	@wrong=0; total=0; \
+	while read -r name file edit outcome message; do \
+	    case "$$name" in ''|'#'*) continue ;; esac; \
+	    total=$$((total + 1)); \
+	    work=$(HANDOFF_DIR)/selftest/$$name; log=$$work.log; \
+	    mkdir -p $$work; cp -r $(HANDOFF_CASES)/tree $(HANDOFF_CASES)/results $$work; \
+	    case "$$edit" in -) ;; delete) rm $$work/$$file ;; *) sed -i "$$edit" $$work/$$file ;; esac; \
+	    python3 scripts/handoff_reports.py --level nmc_top --build $$work/tree --out $$work/handoff \
+	        --results $$work/results --modes func --sessions slow_func > $$log 2>&1; status=$$?; \
+	    if [ "$$outcome" = PASS ]; then \
+	        line=$$(grep -E '^(PASS|FAIL) ' $$log | head -3 | tr -s ' ' | paste -sd ';' -); \
+	        if [ $$status -eq 0 ] && ! grep -q '^FAIL ' $$log && grep -q '^PASS summary ' $$log \
+	            && grep -q '^summary complete' $$work/handoff/reports/summary.txt; then result=ok; else result=WRONG; fi; \
+	    else \
+	        line=$$(ITEM="$$outcome" TEXT="$$message" \
+	            awk '$$1 == "FAIL" && $$2 == ENVIRON["ITEM"] && index($$0, ENVIRON["TEXT"])' $$log | head -1 | tr -s ' '); \
+	        if [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q '^FAIL summary ' $$log; then result=ok; else result=WRONG; fi; \
+	        [ -n "$$line" ] || line=$$(grep '^FAIL ' $$log | head -3 | tr -s ' ' | paste -sd ';' -); \
+	    fi; \
+	    [ $$result = ok ] || wrong=$$((wrong + 1)); \
+	    printf '%-5s %-20s %-20s %s\n' $$result $$name "$$outcome" "$$line"; \
+	done < $(HANDOFF_CASES)/cases.txt; \
+	echo "handoff reports self-test: $$total cases, $$wrong wrong"; \
+	[ $$wrong -eq 0 ] && [ $$total -gt 0 ]

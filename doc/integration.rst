@@ -9,13 +9,13 @@ accelerator places one ``nmc_top`` in each of its 48 ray-tracing clusters.
 The function of every port and register is given in the Ifrane-NMC interface
 and register map and is not repeated here.
 
-In this release the bank outline grows from 108.972 x 174.150 um to
-111.672 x 178.740 um, and the top outline grows with it. Every figure that
-was measured on a layout names the run record it comes from. Those records
-precede the new outline, so each such figure belongs to the previous
-outline, and the rule that gives the figure for the new one is stated with
-it. The corners are those of the kit's libraries: SS (0.63 V, 100 C), TT
-(0.70 V, 25 C) and FF (0.77 V, 0 C).
+This document describes release 1.2. Its layouts are those of runs
+nmc_bank-13 and nmc_top_eco_05, signed off in run record signoff_clean_04
+and handed off in run record handoff_04. Every figure that was measured on
+a layout names the run record it comes from, and a figure that was not
+measured on the release 1.2 layouts says so. The corners are those of the
+kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C).
 
 1 Outlines
 ==========
@@ -25,10 +25,11 @@ it. The corners are those of the kit's libraries: SS (0.63 V, 100 C), TT
 
 The bank outline is 111.672 x 178.740 um, which is 2,068 sites of 0.054 um
 by 662 rows of 0.27 um, 19,960 um2 and an aspect ratio of 1.60:1. The core
-equals the die. The routed cells and SRAMs of run nmc_bank-13 fill 53.9%
-of it (floorplan check), against 56.8% of the previous outline of 2,018 sites by
-645 rows. The regions of the bank, with the origin at its south-west corner,
-are given in the following table.
+equals the die, as in the final DEF and the abstract of run handoff_04. The
+routed cells and SRAMs fill 54.0% of it (floorplan check of run
+signoff_clean_04), against 56.8% of the earlier outline of 108.972 x
+174.150 um (2,018 sites by 645 rows). The regions of the bank, with the
+origin at its south-west corner, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ router left spacing markers on M4 where the two abutted.
 
 The top outline follows from the bank outline by the rules of the top's
 setup script (``flow/nmc_top/setup.tcl``). The derivation is given in the
-following table for the previous and the new bank.
+following table for the earlier and the present bank.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +106,10 @@ following table for the previous and the new bank.
      - 121,444
      - 126,332
 
-The new top outline is therefore 566.460 x 223.020 um, derived from these
-rules. No layout of the top on it is recorded yet. The regions of the top on
-the new outline are given in the following table.
+The top outline is therefore 566.460 x 223.020 um, which the final DEF and
+the abstract of run handoff_04 confirm. The places of the banks, the spill
+SRAMs and the keep-out below are those of the final DEF. The regions of the
+top are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -220,25 +222,30 @@ The south and north pins lie over the spine, from x = 18.720 um (2 um east of
 the west column) to x = 92.952 um (2 um west of the east column). Pin slots
 from 0.3 um west to 0.6 um east of each M5 supply strap (x = 1.0 + 5.4 n um)
 are left out, because the straps' via stacks crowd the pins' first vias.
-This leaves 14 gaps, 3.58 um wide for the first and 4.5 um for the others
-(the last was 2.25 um on the previous outline). Each list is cut into one
-group per gap in proportion to the gap widths, and a group fills adjacent
-slots on one layer, every second track of M3 (0.072 um) or M5 (0.096 um).
+This leaves 14 gaps, 3.58 um wide for the first and 4.5 um for the others.
+Each list is cut into one group per gap in proportion to the gap widths,
+and a group fills adjacent slots on one layer, every second track of M3
+(0.072 um) or M5 (0.096 um).
 The layer of each group is chosen by the pin placer, so the exact place of
-every bit is taken from the placed pin table of the hand-off (section 9).
+every bit is taken from the placed pin table of the hand-off (section 9). In
+release 1.2 every south and north pin is on M3, from x = 20.421 to
+92.493 um on the south edge and 19.629 to 91.845 um on the north
+(``nmc_bank_pins.csv`` of run handoff_04).
 
 The east and west pins lie on M4 or M6, on every second track, in the pin
-strip above the SRAM columns (y 168.980 to 178.240 um on the new outline).
-The ring and the scan chains therefore enter a bank on its east edge and
-leave on its west edge.
+strip above the SRAM columns (y 168.980 to 178.240 um). In release 1.2 they
+are all on M4, the east pins from y = 169.020 to 171.036 um and the west
+pins from 169.596 to 171.132 um. The ring and the scan chains therefore
+enter a bank on its east edge and leave on its west edge.
 
 2.3 Top pins
 ------------
 
 The top has 4,089 signal pins: 2,418 on the south edge, 524 on the north,
 1,104 on the west and 43 on the east. Their rows are given in the following
-table. The places are derived from the floorplan script for the new outline
-and, where given, for the previous one.
+table. The places are those of the placed pin table of release 1.2
+(``nmc_top_pins.csv`` of run handoff_04), which agree with the rules of the
+floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +259,7 @@ and, where given, for the previous one.
        drives it, so ``bc_data[512k+i]`` lies below the bank's
        ``bc_data[i]``, and likewise ``bc_node[10k+i]``, ``bc_mask[16k+i]``,
        ``bc_valid[k]`` and ``bc_error[k]``
-     - Layer of the bank pin, M3 or M5
+     - Layer of the bank pin, M3 in release 1.2
      - x of the bank pin plus 46.080 + 123.552 k um
    * - South, requests
      - For unit 0 to 15 ``req_valid[u]``, ``req_ready[u]``,
@@ -260,21 +267,20 @@ and, where given, for the previous one.
        with ``clk`` and ``rst_n`` between units 7 and 8
      - M5, 0.096 um, 258 pins over 24.672 um
      - Centred midway between the last broadcast pin of bank 1 and the first
-       of bank 2, near x = 287.2 um
+       of bank 2, x 275.532 to 300.204 um
    * - North, fill
      - ``fill_valid``, ``fill_ready``, ``fill_node[0]`` to ``[9]``,
        ``fill_data[0]`` to ``[511]``
      - M5, 0.096 um
-     - Centred over the bank row, x 262.140 to 312.348 um (256.908 to
-       307.116 on the previous outline)
+     - Centred over the bank row, x 262.140 to 312.348 um
    * - West, spill
      - For unit 0 (south) to 15 ``spill_valid[u]``, ``spill_pop[u]``,
        ``spill_wdata[32u]`` to ``[32u+31]``, ``spill_ready[u]``,
        ``spill_rvalid[u]``, ``spill_rerror[u]``, ``spill_rdata[32u]`` to
        ``[32u+31]``
      - M4, 0.144 um, 69 pins a unit
-     - Unit ``u`` centred near y = (u + 0.5) x 13.939 um, which puts units
-       4s to 4s+3 level with spill SRAM ``s``
+     - Unit ``u`` centred within 0.03 um of y = (u + 0.5) x 13.939 um,
+       which puts units 4s to 4s+3 level with spill SRAM ``s``
    * - East, ring and test
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]``
        to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``,
@@ -282,15 +288,14 @@ and, where given, for the previous one.
        ``shift_clk_b3``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to
        ``[7]``
      - M4, 0.576 um
-     - y 166.524 to 190.716 um, ending 2.3 um below the keep-out (161.964
-       to 186.156 on the previous outline)
+     - y 166.524 to 190.716 um, ending 2.3 um below the keep-out
 
 The floorplan stops with an error if the request row does not fit between
 the broadcasts of banks 1 and 2. The east row is centred on the lower of
-bank 3's ``scan_in[0]`` and a point 14.384 um below the keep-out, and on both
-outlines the keep-out sets it. The places given for the fill and east rows
-are the script's. The pin placer can move a pin by a track or two from the
-script's place, as it did on the west edge of the previous layout, so the
+bank 3's ``scan_in[0]`` and a point 14.384 um below the keep-out, and the
+keep-out sets it. In release 1.2 the fill and east rows stand exactly at the
+script's places. The pin placer can move a pin by a track or two from the
+script's place, as it did on the west edge of an earlier layout, so the
 placed pin table of the hand-off is the reference.
 
 3 Clocks
@@ -357,10 +362,12 @@ missing.
 
 The insertion delays are given in the following table. A bank figure is the
 mean arrival at the bank's registers from its own clock pin, midway between
-early and late, without the SRAMs and clock gates. A top figure counts from
-the top's port, over the registers of the top or of one bank, with the
-sign-off's parasitics of the bank and extracted parasitics of the top.
-Typical-corner figures of the top were not measured.
+early and late, without the SRAMs and clock gates, as the bank's views write
+it to ``insertion.txt``. A top figure counts from the top's port, over the
+registers of the top or of one bank, with the sign-off's parasitics of both
+levels, as the flat skew check measures it. The skew check does not run at
+TT, so at that corner only the sign-off's mean arrival at the top's own
+registers is given.
 
 .. list-table::
    :header-rows: 1
@@ -374,55 +381,91 @@ Typical-corner figures of the top were not measured.
      - 289.7
      - 223.1
      - 185.6
-     - nmc_bank-13
+     - nmc_bank-13, handoff_04
    * - ``ring_clk``, bank registers from the bank pin
      - 157.6
      - 118.3
      - 96.2
-     - nmc_bank-13
+     - nmc_bank-13, handoff_04
    * - ``clk``, top registers from the port
-     - 488.8 to 524.9 (mean 509.2)
-     - not measured
-     - 259.2 to 305.2 (mean 286.2)
-     - nmc_top_eco_02
+     - 496.9 to 533.9 (mean 519.0)
+     - mean 377.4
+     - 268.3 to 316.5 (mean 296.4)
+     - signoff_clean_04
    * - ``clk``, bank 0 registers from the top port
-     - 485.7 to 510.2 (mean 499.2)
+     - 490.3 to 514.7 (mean 503.8)
      - not measured
-     - 301.0 to 316.4 (mean 308.2)
-     - nmc_top_eco_02
+     - 305.6 to 320.9 (mean 312.8)
+     - signoff_clean_04
    * - ``clk``, bank 1 and 2 registers from the top port
-     - 484.8 to 509.5 (mean 498.5)
+     - 487.9 to 512.9 (means 502.0 and 501.4)
      - not measured
-     - 287.9 to 303.2 (mean 295.1)
-     - nmc_top_eco_02
+     - 291.6 to 307.5 (means 299.3 and 298.8)
+     - signoff_clean_04
    * - ``clk``, bank 3 registers from the top port
-     - 482.9 to 507.3 (mean 496.4)
+     - 487.5 to 511.9 (mean 501.0)
      - not measured
-     - 299.2 to 314.5 (mean 306.4)
-     - nmc_top_eco_02
+     - 303.8 to 319.1 (mean 311.0)
+     - signoff_clean_04
    * - ``ring_clk``, top registers from the port
-     - 447.7 to 478.2 (mean 468.6)
-     - not measured
-     - 256.1 to 268.1 (mean 258.2)
-     - nmc_top_eco_02
+     - 456.4 to 490.2 (mean 478.9)
+     - mean 345.2
+     - 266.6 to 280.3 (mean 269.2)
+     - signoff_clean_04
    * - ``ring_clk``, bank registers from the top port
-     - 455.9 to 505.4
+     - 458.2 to 515.2
      - not measured
-     - 247.6 to 318.8
-     - nmc_top_eco_02
+     - 250.7 to 328.1
+     - signoff_clean_04
 
-The flat skew of ``clk`` over both levels is 42.0 ps at SS and 57.1 ps at
-FF, that of ``ring_clk`` 57.7 ps and 71.3 ps, and that of ``shift_clk_top``
-42.0 ps and 52.5 ps (nmc_top_eco_02). Inside one bank each bank shift clock
-spreads 40.7 ps at SS and 17.6 ps at FF. The insertion delay of
+The flat skew of ``clk`` over both levels is 46.4 ps at SS and 52.6 ps at
+FF, that of ``ring_clk`` 58.8 ps and 77.4 ps, and that of ``shift_clk_top``
+42.3 ps and 55.2 ps (signoff_clean_04). Inside one bank each bank shift
+clock spreads 40.7 ps at SS and 17.6 ps at FF. The insertion delay of
 ``shift_clk`` in the bank is not measured, because ``scan_en`` reaches the
 clock network as data in the views' constraints and spoils its late
 arrival (nmc_bank-06).
 
+Each timing view carries the insertion of its clock pins as an earliest and
+a latest clock tree path. The rise values at an input transition of 0 ps
+are given in the following table, from the views of run handoff_04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View and clock pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``nmc_bank``, ``clk``
+     - 267.6 to 309.4
+     - 207.4 to 237.4
+     - 172.8 to 199.5
+   * - ``nmc_bank``, ``ring_clk``
+     - 153.1 to 167.6
+     - 114.6 to 128.4
+     - 93.0 to 106.3
+   * - ``nmc_top``, ``clk``
+     - 435.7 to 508.4
+     - 328.9 to 376.0
+     - 251.8 to 303.1
+   * - ``nmc_top``, ``ring_clk``
+     - 412.6 to 481.6
+     - 301.2 to 373.4
+     - 232.4 to 308.0
+
+The bank's ranges hold the means of its ``insertion.txt``. The top's view
+reads earlier than the skew check above (``clk`` at SS from 435.7 ps against
+487.5 ps). The view is timed on the layout's own extraction with no driving
+cell at the ports, while the skew check uses the sign-off's parasitics and
+the driving cells of the mode constraints. The difference has not been
+broken down further, so a level above that times the top by its view
+should allow for it.
+
 The arcs of the bank's timing views are written with propagated clocks, so
 they already hold the bank's insertion delay (``clk`` to ``bc_valid`` is
-441.3 ps at SS and 259.5 ps at FF in nmc_bank-06), and it must not be added
-again.
+401.9 ps at SS and 237.0 ps at FF for the smallest transition and load, in
+the views of run handoff_04), and it must not be added again.
 
 3.3 Shift clocks
 ----------------
@@ -462,7 +505,8 @@ following table.
 
 Each bank rises 0.5 ns before the bank that feeds it, and its lockup latch
 passes the last bit only while its clock is low. The ideal windows of one
-shift period are given in the following table (scan_shift_01, zero delay).
+shift period are given in the following table (scan shift simulation of
+run signoff_clean_04, zero delay, as in scan_shift_01).
 
 .. list-table::
    :header-rows: 1
@@ -679,11 +723,11 @@ record nmc_bank-02.
      - 1 ns bound
      - Asynchronous, synchronized inside
 
-The new outline leaves the south strip as it was, so the lane and broadcast
-derivations stand. It lengthens the fill bus by 5.2 um on each side of the
-middle of the north strip, as half the growth of the bank row. The budgets
-are kept, and the top's sign-off, which times the banks by their views,
-shows whether they hold.
+The present outline leaves the south strip as it was on the earlier one, so
+the lane and broadcast derivations stand. It lengthens the fill bus by
+5.2 um on each side of the middle of the north strip, as half the growth of
+the bank row. The budgets are kept, and the top's sign-off, which times the
+banks by their views, passes with them (signoff_clean_04).
 
 5.3 Timing results
 ------------------
@@ -801,24 +845,31 @@ on the die edge where no via reaches them (nmc_top_grid_01).
 
 Supply bumps of 20 um sit on a 50 um grid centred on the die, VDD and VSS in
 a checkerboard with VDD at the south-west corner. The grid has floor(W / 50)
-columns and floor(H / 50) rows for a die of W x H. On the new outline this
-gives 11 x 4 bumps with the first at (33.230, 36.510) um, against
-(27.992, 34.215) um on the previous outline. In the drop analysis each bump
-feeds every M9 strap of its net that lies wholly under it, at five points
-4 um apart. The previous outline had 630 such points, 320 VDD and 310 VSS
-(ir_shift_01), and the same rule gives 310 VDD and 320 VSS points on the new
-one. The source
-file ``flow/nmc_top/bumps.toml`` is generated from the floorplan by
-``flow/nmc_top/bumps.tcl`` and must be written again for the new outline.
+columns and floor(H / 50) rows for a die of W x H, which gives 11 x 4 bumps
+with the first at (33.230, 36.510) um. In the drop analysis each bump feeds
+every M9 strap of its net that lies wholly under it, at five points 4 um
+apart, and the rule gives 310 VDD and 320 VSS points on this die. The
+source file ``flow/nmc_top/bumps.toml`` is generated from the floorplan by
+``flow/nmc_top/bumps.tcl``.
+
+The bump file has not been written again since the earlier outline of
+555.984 x 218.430 um. It still puts the first bump at (27.992, 34.215) um,
+5.2 um west and 2.3 um south of the grid above, and both drop runs of
+release 1.2 read it: the sign-off's drop analysis of the top feeds VDD at
+320 points and VSS at 310 (signoff_clean_04), and the shift-mode drop check
+uses the same points. The top's drop figures of section 6.3 therefore
+belong to bumps at the earlier places. The file must be written again and
+both drop runs repeated before they can be taken as figures of this die.
 
 6.3 Drop and power
 ------------------
 
 The static drop is limited to 3% at 1.25 times the peak power, which is 2.4%
-at the peak, split as 2.0% for the top and 0.4% for a bank. The results of the
-previous outline are given in the following table, as a share of 0.7 V. They
-are estimates, because the SRAMs' power comes from their typical-only view
-with a correction up to the specified 5, 3 and 2 mW per macro.
+at the peak, split as 2.0% for the top and 0.4% for a bank. The results of
+release 1.2 are given in the following table, as a share of 0.7 V, as the
+hand-off's summaries of run handoff_04 list them. They are estimates,
+because the SRAMs' power comes from their typical-only view with a
+correction up to the specified 5, 3 and 2 mW per macro.
 
 .. list-table::
    :header-rows: 1
@@ -828,29 +879,26 @@ with a correction up to the specified 5, 3 and 2 mW per macro.
      - ``nmc_top``
      - Run
    * - Power at the workload (TT)
-     - 31.8 mW
-     - 150.1 mW, 138.5 mW of it in the banks and SRAMs
-     - nmc_bank-10, nmc_top_signoff_03
+     - 31.7 mW
+     - 149.9 mW, 138.1 mW of it in the banks and SRAMs
+     - signoff_clean_04
    * - Static drop, functional
-     - 0.293% (limit 0.4%)
-     - 0.727% on VDD, 0.712% on VSS (limit 2.0%)
-     - nmc_bank-10, nmc_top_signoff_03
+     - 0.287% on VDD, 0.260% on VSS (limit 0.4%)
+     - 0.736% on VDD, 0.691% on VSS (limit 2.0%)
+     - signoff_clean_04
    * - Static drop in shift, 1.25 times the power
-     - 0.174% at most (limit 0.5%)
-     - 0.285% (limit 2.5%)
-     - nmc_top_signoff_03
-
-The drop of the new outline is given by the sign-off of each level, on the
-new bump file for the top.
+     - 0.198% at most, on VSS in ``u_bank0`` and ``u_bank3`` (limit 0.5%)
+     - 0.265% on VDD, 0.274% on VSS (limit 2.5%)
+     - signoff_clean_04
 
 6.4 Keep-out
 ------------
 
 A 30 x 30 um keep-out for the thermal sensor sits at the north-east corner of
-the top, from (536.460, 193.020) to (566.460, 223.020) um on the new outline.
-It holds no cell and no metal on M1 to M7, as obstructions on those layers
-and a placement blockage, while the M8 and M9 straps pass over it. Rows stop
-2 um short of it, and the fill bus passes to its west and south.
+the top, from (536.460, 193.020) to (566.460, 223.020) um. It holds no cell
+and no metal on M1 to M7, as obstructions on those layers and a placement
+blockage, while the M8 and M9 straps pass over it. Rows stop 2 um short of
+it, and the fill bus passes to its west and south.
 
 7 Scan
 ======
@@ -877,8 +925,10 @@ stitched after global placement as follows:
   north, each run east to west in columns 3 um wide. The top's chains are
   eight sectors of equal count around the die centre.
 
-The lengths of the previous outline are given in the following table. The
-stitch stage stops when the chains of a level differ by more than 5%.
+The lengths of release 1.2 are given in the following table, from the
+chain tables of the final netlists and the scan shift simulation of run
+signoff_clean_04. The stitch stage stops when the chains of a level differ
+by more than 5%.
 
 .. list-table::
    :header-rows: 1
@@ -888,24 +938,27 @@ stitch stage stops when the chains of a level differ by more than 5%.
      - Run
    * - Bank segment
      - 546 or 547 flops, 4,373 flops in all
-     - scan_shift_01
+     - signoff_clean_04
    * - Top segment
      - 621 or 622 flops, 4,972 flops in all
-     - scan_shift_01
+     - signoff_clean_04
    * - Whole chain
      - 2,805 to 2,810 flops
-     - nmc_top_signoff_03
+     - signoff_clean_04
    * - Polarity of ``scan_out`` against ``scan_in``
      - chains 0, 2, 4 and 6 inverted, 1, 3, 5 and 7 true
-     - scan_shift_01
+     - signoff_clean_04
+   * - Shift of two patterns through every chain
+     - 5,748 cycles, passes
+     - signoff_clean_04
 
 A chain's length is four bank segments and one top segment, and its latency
 in shift cycles equals its length, because the latches cost no cycle. The
-chains are cut by flop count, so a netlist that keeps 4,373 and 4,972 flops
-gives segments of these lengths to within two flops on the new outline. The
-order and polarity of every chain are taken from the chain table of the
-delivered netlists (``make scan-chains``), since repair can add inverters
-after a flop.
+chains are cut by flop count, so a rebuild that keeps 4,373 and 4,972 flops
+gives segments of these lengths to within two flops. The order and
+polarity of every chain are taken from the chain table of the delivered
+netlists (``make scan-chains``), since repair can add inverters after a
+flop.
 
 7.2 Test sequence
 -----------------
@@ -1039,11 +1092,13 @@ registers are given in full in the interface and register map, section 7.
 Each view is read back once by ``make handoff`` (the abstracts and
 netlists by OpenROAD, the GDS by KLayout, the parasitics, mode constraints
 and Liberty views by a timer), which writes ``build/handoff/handoff.txt``.
-On the signed-off layouts all 61 items passed (run record handoff_01). The
-models are written with propagated clocks and no clock
-uncertainty, since the level above applies its own (30 ps for setup, 8 ps
-for hold). A model leaves out exceptions with ``-through`` or ``-to``, which
-can only make it tighter. The SRAMs have typical views only and carry a 10%
+On the layouts of release 1.2 all 75 items passed (run record handoff_04).
+The typical and fast parasitics are read back in the functional mode only,
+and ``insertion.txt`` and the sign-off's SDC helper are not read back. The
+models are written with propagated clocks and no clock uncertainty, since
+the level above applies its own (30 ps for setup, 8 ps for hold). A model
+leaves out exceptions with ``-through`` or ``-to``, which can only make it
+tighter. The SRAMs have typical views only and carry a 10%
 derate at every corner, so every arc and slack that passes through an SRAM
 is an estimate. The ``shift_clk`` arcs of the bank's model are affected by
 the same ``scan_en`` path as its insertion delay (section 3.2) and are to be
@@ -1053,8 +1108,7 @@ The mode files take their port reference from ``at_mean_arrival`` in the
 SDC library of the sign-off command, which a timer above must load as well.
 
 ``make handoff`` also gathers the timing and drop reports of each level in
-``build/handoff/LEVEL/reports/``, and judges every figure against its limit
-in ``reports/summary.txt``. They are listed in the following table.
+``build/handoff/LEVEL/reports/``. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1066,11 +1120,6 @@ in ``reports/summary.txt``. They are listed in the following table.
      - Sign-off run
      - Worst paths of each path group in func, capture, mbist and shift at
        SS, TT and FF
-   * - ``ports/CORNER_MODE.rpt``
-     - Hand-off timing sessions
-     - The five worst paths from the inputs and to the outputs, setup and
-       hold, against the port budgets (func at SS, TT and FF, the test modes
-       at SS)
    * - ``flat/*.txt``
      - Flat timing of the hierarchy (top only)
      - Setup at SS, hold at SS and FF, in every mode, with each bank's own
@@ -1082,12 +1131,23 @@ in ``reports/summary.txt``. They are listed in the following table.
      - Shift-mode drop check
      - Static drop at the scan shift simulation's power, scaled by 1.25
 
+``reports/summary.txt`` lists every figure of these reports with the
+specification's limit and its source, which is the sign-off's
+``report.json`` or the own check that wrote it. The summary judges no
+figure itself. It quotes the verdicts of the sign-off and of the own checks
+as they were written, and beside the sign-off's setup and hold it gives the
+worst slack of the hand-off's own timing session as a read-back without a
+limit. The five worst port paths of each timing session (func at SS, TT and
+FF, the test modes at SS) stay in ``build/handoff/results`` as
+``LEVEL.ports_CORNER_MODE.rpt``.
+
 10 Figures set by the layout
 ============================
 
 The figures that are set by a layout, and must be measured again after a
 rebuild of either level, are given in the following table with what sets
-each. The present figures come from run record signoff_clean_01.
+each. The present figures are those of release 1.2, from run records
+signoff_clean_04 and handoff_04.
 
 .. list-table::
    :header-rows: 1
@@ -1108,4 +1168,5 @@ each. The present figures come from run record signoff_clean_01.
      - The whole sign-off of each level, the skew script and flat timing,
        which also decides the ECO stage's clock trim
    * - Static drop
-     - The sign-off of each level, the top with a new bump file
+     - The sign-off of each level and the shift-mode drop check, the top
+       with a bump file written for its outline (section 6.2)

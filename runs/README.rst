@@ -289,4 +289,5 @@ Record                                              Contents
 `signoff_clean_03 <signoff_clean_03.rst>`_          make signoff from a clean checkout, release 1.1
 `signoff_clean_04 <signoff_clean_04.rst>`_          make signoff from a clean checkout, release 1.2
 `release_03 <release_03.rst>`_                      Release bars of both levels, release 1.2
+`handoff_04 <handoff_04.rst>`_                      make handoff of the release 1.2 layouts
 ==================================================  ============================================

@@ -20,3 +20,8 @@ The gate-level BIST run and the scan shift simulation passed on the final
 netlists in the same runs and in signoff_clean_04. At a release the
 mutation check counts the design's own bench alone: the bank stands at 29
 of 30 and 16 of 20, the top at 30 of 30 and 20 of 20.
+
+The hand-off of release 1.2 comes from run handoff_04, in which
+``make handoff`` ran on these layouts at commit ``e3d875b``. That commit
+changes only the hand-off summary. Run handoff_03 is the hand-off of
+release 1.1.

@@ -11,7 +11,13 @@ across the level boundary and the corners, the clock and power plans, and
 the design's own hazards), recomputed its budgets and reported only faults
 that they could show with a failing case. Rows DR1 to DR10 are the result.
 A second review of the same kind over the fixed architecture gave rows DR11
-to DR14. Every fix is part of the specification and the interface document.
+to DR14. A third, by one engineer given only the requirements and the
+changed sections of the specification (clock structure, port registers,
+chain order and hold plan), worked budgets at SS and FF, the sign-off's
+window for port registers and shift hold across the stagger through the
+plan for release 1.3 before its clock stage was changed, and gave rows DR15
+to DR20. Every fix is part of the specification and the interface
+document.
 
 The findings are listed in the following table.
 
@@ -186,3 +192,65 @@ The findings are listed in the following table.
        Such frames get no answer.
      - reset_ring
      - passed: reset_ring
+   * - DR15
+     - Chain order latest first puts the first leaf of each window after the
+       previous window's earliest leaf. A scan input there, or one into a
+       read-data register behind a delayed gate, has 12 to 16 ps less the
+       skew between the leaves, -24 to -1 ps at FF.
+     - medium
+     - Such links get hold cells from the ECO stage's floor, and the gates
+       are not delayed (DR17). The order leaves 196 endpoints under 16 ps,
+       against 2,003 with the order by place.
+     - runs nmc_top_clock_04, nmc_top_eco_06; scan shift simulation
+     - passed: sign-off hold at FF +15.7 ps in shift
+   * - DR16
+     - A floor of 16 ps on every endpoint puts a hold cell on nearly every
+       scan input, since links on one leaf have 12 to 16 ps, and threatens
+       the limit of 10% of hold cells.
+     - medium
+     - The order by clock arrival within a leaf (latest first) raises those
+       links, and the floor stays on every endpoint, since sign-off judges
+       every one. Measured on the routed top, not assumed.
+     - runs nmc_top_eco_06 (2,003 endpoints, 10.3% by the ECO's count),
+       nmc_top_clock_04
+     - passed: 9.36% of the top's cell area
+   * - DR17
+     - Delaying the 512 read-data registers by 40 ps at SS moves the mean by
+       6.0 ps at SS but only about 2.4 ps at FF, which is a hold cell's
+       rate, so the input cones gain nothing; output hold and the gates'
+       enables lose 16 ps at FF.
+     - medium
+     - The port registers stay on the register tree. The delay was tried
+       at 30 ps and gave no fewer hold cells and worse setup.
+     - run nmc_top_clock_05
+     - fixed: idea dropped
+   * - DR18
+     - With 40 ps aimed at SS, a 20 ps buffer step, the spread of a gate's
+       registers and estimate errors, a read-data register can land past
+       the 50 ps window.
+     - medium
+     - Dropped with DR17. The trial at 30 ps spread the read-data registers
+       over +20 to +50 ps at SS on placement estimates, which confirms it.
+     - run nmc_top_clock_05
+     - fixed: idea dropped
+   * - DR19
+     - The clk trim rule gives no objective, does not say that the bank taps
+       lie ahead of the multiplexer, and changes the ring-to-clk skew in
+       shift without a check.
+     - medium
+     - The count is the one whose larger offset between the top's and the
+       banks' mean arrival, at SS or FF, is smallest, on the flat reading.
+       The bank taps branch from the ports ahead of the multiplexers. Shift
+       endpoints on the clk tree fed from the ring-clock tree keep 12 ps
+       more hold, and the flat skew check reads shift_clk_top.
+     - run nmc_top_clock_04, flat skew check
+     - passed: 2 buffers chosen, hold in shift +15.7 ps
+   * - DR20
+     - A floor of 16 ps against 15 ps kept in sign-off leaves no margin, and
+       cells added in the last round are routed without a new reading.
+     - low
+     - Floor and trim at 19 ps, three rounds with a new extraction each,
+       the last adding only hold cells. Sign-off read up to 3.5 ps below
+       the ECO's extraction.
+     - runs nmc_top_clock_04, nmc_top_eco_07
+     - passed: sign-off hold at FF +15.7 ps

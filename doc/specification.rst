@@ -252,14 +252,75 @@ loaded together.
 The top's ``clk`` tree has its own trunk from the south pin. The clock pin
 of each bank hangs on a tap that is earlier than the top's register taps by
 the bank's measured insertion delay. The clock pins of the SRAMs join the
-register tree instead of a separate macro tree. After routing, the ECO
-stage measures the arrivals with extracted parasitics and trims the bank
-branches against each other and the top's register tree against the banks,
-with delay buffers behind the top's ``clk`` multiplexer. Skew is held to
-100 ps per clock, measured flat across both levels. The same rule applies to
+register tree instead of a separate macro tree. Skew is held to 100 ps per
+clock, measured flat across both levels. The same rule applies to
 ``ring_clk`` from its east pin. In shift each level's registers are clocked
 through its multiplexer from its own shift clock pin, and the skew limit
 applies to each shift clock.
+
+The bank branches leave the clock ports ahead of the top's multiplexers,
+so delay behind a multiplexer moves the top's registers against the banks'.
+The clock stage aims the bank branches from placement estimates. After
+routing, the mean register arrivals of the top and of each bank are read
+flat at SS and FF, with the routed top extracted afresh and the bank's
+parasitics, exactly as the flat skew check reads them. The ECO stage then
+trims the bank branches against each other, and puts behind the top's
+``clk`` multiplexer the number of delay buffers for which the larger of the
+two offsets between the top's mean and the banks' mean, at SS and at FF, is
+smallest. A bank's own insertion delay, read alone with an ideal edge at
+its pin, is 15 to 20 ps shorter than in the top, where the top's tap and
+wire slow the edge (runs nmc_top_eco_02 and nmc_top_clock_04). The count
+therefore follows the flat reading and is set again by every rebuild of
+either level.
+
+3.4 Port registers
+------------------
+
+The port budgets count from the mean clock arrival of the port registers,
+which capture an input port or launch an output port. The top has 3,421 of
+them on ``clk``. Sign-off holds each one within 50 ps (5% of the period) of
+that mean at every corner.
+
+An input's minimum delay of 0 ns counts from the mean on an early-derated
+clock path, while its port register captures on a late-derated one, with no
+common-path credit. At FF, with about 300 ps of insertion, the two 5%
+derates open 30 ps. The register's own offset from the mean, the hold
+uncertainty (8 ps) and the library hold time (5 to 8 ps) come on top. A
+fill register clocked 12 ps after the mean thus needs 77 ps of cone delay
+at FF (run signoff_clean_04). A register clocked x ps before the mean needs
+x ps less, and one clocked after it x ps more.
+
+The port registers stay on the register tree, for two reasons:
+
+- Input port registers clocked early pass the need one stage on. Their
+  outputs reach the next registers with 13 to 15 ps of hold at FF in the
+  tenth percentile (skid buffers of the request, fill and spill interfaces,
+  run signoff_clean_04), so every picosecond taken from a cone is owed
+  there.
+- Output port registers clocked late move the mean, and every input cone
+  with it, at the rate of a hold cell. The 512 spill read-data registers,
+  which have the most room (62 ps of hold at FF from the SRAMs, 415 ps of
+  setup at SS to their ports), moved the mean by 512 x 30 / 3,416 = 4.5 ps
+  at SS and about 2 ps at FF when delayed by 30 ps at SS. The input cones
+  gained 2 ps of hold at FF and gave 4.5 ps of setup at SS, and their
+  padding did not shrink (run nmc_top_clock_05).
+
+The following table gives the port registers' offsets from the mean.
+
+==========================  =========  =====================
+Registers                   Count      Offset at SS
+==========================  =========  =====================
+Request skid buffers        768        -22 to +12 ps
+Fill skid buffer            1,048      +4 to +11 ps
+Spill skid buffers          1,120      -16 to +3 ps
+Spill read data             512        -12 to +2 ps
+Other output registers      65         -15 to +11 ps
+==========================  =========  =====================
+
+The offsets are those of run signoff_clean_04, and a register on both kinds
+of path counts in each of its rows. The clk trim moves every register of the
+top alike and leaves them. The skew report of the flat skew check gives
+each interface's range.
 
 4 Resets
 ========
@@ -402,6 +463,27 @@ capture and mbist each link therefore carries the 1 ns bound of a crossing
 and no hold check. The netlists of both levels show that each bank
 ``scan_in`` reaches only scan inputs whose select follows ``scan_en``
 (``make scan-link-proof``).
+
+Within the top's segment a scan input is fed straight from the QN output
+of the previous flop. Between two flops on one clock leaf this leaves 12 to
+16 ps of hold at FF: 32 ps of clock-to-output, less 8 ps of uncertainty,
+8 ps of library hold time and the leaf wire's derate. A link into a flop on
+a later leaf has less, and a link into an earlier one more. The segments
+are therefore stitched twice. After global placement they are ordered by
+place, and after the clock tree each segment is ordered again by clock
+arrival. The flops of each clock leaf or gate stay together, latest first,
+and the leaves follow each other latest first within windows of eight
+leaves along the placed order, which bounds the added wire. The ring-clock
+flops still come first, every segment ends on a ``clk`` flop and a
+synchronizer's second stage follows its first. The links that still pass
+to a later leaf, at window boundaries and between leaves of close
+arrival, get hold cells from the floor of section 9.1. With this order
+196 endpoints of the routed top were under 16 ps of hold at FF, against
+2,003 with the order by place (runs nmc_top_eco_06 and nmc_top_clock_04).
+The chain entries into and out of the banks keep their order (bank 3, 2,
+1, 0, then the top), since each crossing has its lockup latch and the
+stagger of section 3.1. Every chain keeps its length, so the balance of
+each level is that of the placed order.
 
 The chains of each level are balanced within 5% of each other. The shift
 simulation shifts patterns through every chain of the final netlists with
@@ -570,10 +652,20 @@ Scan                       2 ns (40% of 5 ns)      2 ns          shift
 The fill budget is the largest because the L1 sits across the cluster.
 
 With a minimum of 0 ns and derates on both clock paths, every input cone
-needs hold cells, and a hold cell costs about two and a half times as much
-at SS as it gives at FF. The layout stages size them from estimates, and
-the top's ECO stage steps each one down on the routed, extracted top for as
-long as its paths keep 15 ps of hold, wherever its setup is short of 40 ps.
+needs hold cells (section 3.4), and a hold cell costs about two and a half
+times as much at SS as it gives at FF. The layout stages size them from
+placement and global-route estimates, which on the routed top leave 30 to
+60 ps of hold at FF on many cones. The top's ECO stage therefore sizes
+every hold cell to the routed, extracted hold at both corners: each steps
+down, and an HB1 is taken out, while its paths keep 19 ps of hold. Each
+endpoint under 19 ps then gets a hold cell, in three rounds on a new
+extraction each. Sign-off's own extraction read the hold of some endpoints
+up to 3.5 ps below this one, so the floor lies 4 ps above the 15 ps that
+the top is to keep at FF. In shift the ring-clock tree launches into the
+``clk`` tree, which starts 50 to 70 ps later behind its own multiplexer.
+Over such long clock paths sign-off read up to 10 ps less hold than the
+ECO's extraction, so those endpoints keep 12 ps more (runs nmc_top_eco_06
+and nmc_top_clock_04).
 
 9.2 Bank
 --------

@@ -55,10 +55,10 @@ $(eval $(call top_stage,3_place_global,$(TOP_DIR)/2_scan_swap.odb,flow/lib/place
 $(eval $(call top_stage,4_scan_stitch,$(TOP_DIR)/3_place_global.odb,flow/nmc_top/scan_stitch.tcl))
 $(eval $(call top_stage,5_place_detail,$(TOP_DIR)/4_scan_stitch.odb,flow/lib/place_detail.tcl))
 $(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(BUILD)/nmc_bank/insertion.txt,flow/lib/cts.tcl,\
-    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl))
+    flow/nmc_top/clock.tcl flow/nmc_top/clock_tree.tcl flow/nmc_top/scan_order.tcl))
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
-$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb $(BUILD)/nmc_bank/insertion.txt,flow/nmc_top/eco.tcl,\
+$(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb $(BUILD)/nmc_bank/insertion.txt $(TOP_DIR)/arrivals/arrivals.txt,flow/nmc_top/eco.tcl,\
     flow/nmc_top/clock_trim.tcl flow/nmc_top/hold_trim.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
@@ -104,6 +104,19 @@ reports-nmc_top: $(TOP_DIR)/5_place_detail.odb
 .PHONY: bumps-nmc_top
 bumps-nmc_top: $(TOP_DIR)/1_floorplan.odb flow/nmc_top/bumps.tcl
 	$(TOP_LAYOUT) flow/nmc_top/bumps.tcl > $(TOP_DIR)/bumps.log 2>&1 || { tail -20 $(TOP_DIR)/bumps.log; exit 1; }
+
+# The committed bump file must be the one that the floorplan gives
+.PHONY: bumps-check-nmc_top
+bumps-check-nmc_top: $(TOP_DIR)/1_floorplan.odb flow/nmc_top/bumps.tcl
+	@BUMPS_OUT=$(TOP_DIR)/bumps.check.toml $(TOP_LAYOUT) flow/nmc_top/bumps.tcl > $(TOP_DIR)/bumps_check.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/bumps_check.log; echo "FAIL bumps_file the generator stopped"; exit 1; }
+	@if cmp -s $(TOP_DIR)/bumps.check.toml flow/nmc_top/bumps.toml; then \
+	    echo "PASS bumps_file flow/nmc_top/bumps.toml is the one that the floorplan gives"; \
+	else \
+	    diff flow/nmc_top/bumps.toml $(TOP_DIR)/bumps.check.toml | head -6; \
+	    echo "FAIL bumps_file flow/nmc_top/bumps.toml differs from the floorplan's, make bumps-nmc_top writes it"; \
+	    exit 1; \
+	fi
 
 .PHONY: floorplan-nmc_top place_global-nmc_top place-nmc_top cts-nmc_top route-nmc_top final-nmc_top gds-nmc_top
 floorplan-nmc_top: $(TOP_DIR)/1_floorplan.odb

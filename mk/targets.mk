@@ -24,13 +24,16 @@ TARGETS_BANK_LEF     ?= $(firstword $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef) \
 TARGETS_LEFS_nmc_bank = $(TARGETS_KIT)/lef/fakeram_256x128.lef $(TARGETS_KIT)/lef/fakeram_256x64.lef
 TARGETS_LEFS_nmc_top  = $(TARGETS_KIT)/lef/fakeram7_256x32.lef $(TARGETS_BANK_LEF)
 
-# Sign-off parasitics of a whole run replace the extracted ones
+# Sign-off parasitics of a whole run replace the extracted ones, except for
+# the levels in TARGETS_OWN_SPEF
 # $(call targets_spef,LEVEL,CORNER)
-targets_spef = $(or $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef),$(TARGETS_OUT)/$(1)/$(1).spef)
+TARGETS_OWN_SPEF ?=
+targets_spef = $(if $(filter $(1),$(TARGETS_OWN_SPEF)),$(TARGETS_OUT)/$(1)/$(1).spef,$(or \
+    $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef),$(TARGETS_OUT)/$(1)/$(1).spef))
 
 # $(call targets_note,CORNER) names the stage and parasitics of each level
 targets_note = $(foreach level,nmc_bank nmc_top,$(level):$(notdir $(basename $(TARGETS_DEF_$(level)))):$(if \
-    $(wildcard $(BUILD)/signoff/$(level)/parasitics/$(1).spef),signoff,$(shell sed -n 's/^parasitics *//p' \
+    $(and $(filter-out $(TARGETS_OWN_SPEF),$(level)),$(wildcard $(BUILD)/signoff/$(level)/parasitics/$(1).spef)),signoff,$(shell sed -n 's/^parasitics *//p' \
     $(TARGETS_OUT)/$(level)/views.txt 2>/dev/null | cut -d' ' -f1 | tr -d ,)))
 
 # Verdicts of every step of a target, then the tally. A step that left no
@@ -199,3 +202,25 @@ targets-selftest:
 	done < $(TARGETS_CASES)/cases.txt; \
 	echo "targets self-test: $$((total - wrong)) passed, $$wrong failed"; \
 	[ $$wrong -eq 0 ] && [ $$total -gt 0 ]
+
+# -----------------------------------------------------------------------------
+# Flat arrivals of the routed top ahead of its ECO stage
+# -----------------------------------------------------------------------------
+
+# The ECO stage sets the clk trim behind the top's multiplexer from the mean
+# register arrivals of the top and of each bank, read flat at SS and FF on
+# the routed top before any trim, with the top extracted afresh.
+ARRIVALS_OUT := $(BUILD)/nmc_top/arrivals
+
+$(ARRIVALS_OUT)/arrivals.txt: $(BUILD)/nmc_top/8_final.odb $(TARGETS_DEF_nmc_bank) scripts/target_skew.tcl \
+        scripts/flat_timing.tcl
+	@rm -rf $(ARRIVALS_OUT)
+	$(MAKE) --no-print-directory -j3 TARGETS_OUT=$(ARRIVALS_OUT) TARGETS_DEF_nmc_top=$(BUILD)/nmc_top/8_final.def \
+	    TARGETS_OWN_SPEF=nmc_top $(ARRIVALS_OUT)/nmc_top/skew_SS_func.result $(ARRIVALS_OUT)/nmc_top/skew_FF_func.result
+	@for corner in SS FF; do \
+	    awk -v corner=$$corner '$$1 == "clock" { clock = $$2 } \
+	        clock == "clk" && $$1 ~ /^range_(top|u_bank[0-3])$$/ { sub(/^range_/, "", $$1); print "clk", corner, $$1, $$NF }' \
+	        $(ARRIVALS_OUT)/nmc_top/skew_$${corner}_func.txt; \
+	done > $@.new
+	@test $$(wc -l < $@.new) -eq 10 || { echo "arrivals: expected 10 means in $@.new"; cat $@.new; exit 1; }
+	@mv $@.new $@ && cat $@

@@ -217,3 +217,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
     puts [format "clock tree: %s hold %.1f ps after %d delay cells" $pin [hold_slack $pin] $count]
 }
+
+# -----------------------------------------------------------------------------
+# Chain order by clock arrival
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source flow/nmc_top/scan_order.tcl
+global_connect

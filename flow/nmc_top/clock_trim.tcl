@@ -12,11 +12,14 @@
 #     the latest bank's, at the middle of SS and FF, gets delay buffers in
 #     front of its tap;
 #  2. the top's register tree gets delay buffers behind its multiplexer, as
-#     many as flat timing of the hierarchy asks for (see below).
-# A bank's register arrival is the arrival at its clock pin plus the bank's
-# own mean insertion delay (build/nmc_bank/insertion.txt). The effect of
-# each buffer is the difference of two placement estimates, added to the
-# extracted arrival, and the log gives both.
+#     many as bring the top's mean register arrival nearest the banks' at
+#     SS and FF together, from the flat arrivals of both levels.
+# For step 1 a bank's register arrival is the arrival at its clock pin plus
+# the bank's own mean insertion delay (build/nmc_bank/insertion.txt). Read
+# alone with an ideal edge at its pin, that insertion is 10 to 20 ps shorter
+# than in the top, so step 2 starts from the flat reading instead. The
+# effect of each buffer is the difference of two placement estimates, and
+# the log gives every count considered.
 
 set insertion_file build/nmc_bank/insertion.txt
 if {![file exists $insertion_file]} {
@@ -165,8 +168,37 @@ proc trim_offsets {} {
     }
     return $offsets
 }
-proc trim_worst {offsets} {
-    tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+
+# Flat arrivals of the routed top before this stage, one line each:
+# clk CORNER top|u_bankN MEAN (build/nmc_top/arrivals, written by make)
+set arrivals_file $build_dir/arrivals/arrivals.txt
+if {![file exists $arrivals_file]} {
+    error "clock trim: $arrivals_file is missing, the flat arrivals come first"
+}
+set flat {}
+set channel [open $arrivals_file]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^clk\s+(SS|FF)\s+(\w+)\s+([-0-9.]+)$} $line -> corner name value]} {
+        dict set flat [dict get {SS slow FF fast} $corner] $name $value
+    } elseif {[string trim $line] ne ""} {
+        error "clock trim: unparsed line in $arrivals_file: $line"
+    }
+}
+close $channel
+
+# Top less banks as read flat, with the bank trims of step 1 added to the
+# banks as this session estimates them
+set flat_offsets {}
+foreach scene $trim_scenes {
+    if {[dict size [dict get $flat $scene]] != 5} {
+        error "clock trim: $arrivals_file lacks means at $scene"
+    }
+    set total 0.0
+    foreach bank $trim_banks {
+        set added [expr {[trim_arrival [get_pins $bank/clk] clk $scene] - [dict get $est0 $bank $scene]}]
+        set total [expr {$total + [dict get $flat $scene $bank] + $added}]
+    }
+    dict set flat_offsets $scene [expr {[dict get $flat $scene top] - $total / [llength $trim_banks]}]
 }
 
 set mux_net [[[$block findInst u_clk_mux.u_mux] findITerm Y] getNet]
@@ -177,21 +209,38 @@ lappend touched $mux_net [[[$block findInst u_clk_mux.u_mux] findITerm Y] getNet
 estimate_parasitics -placement
 set after [trim_offsets]
 
-# The count is set from flat timing rather than from this session's own
-# reading. On the layout of run nmc_top_eco_02, with two buffers, this
-# session read the top 0.3 ps after the banks at SS and 18.8 ps before them
-# at FF, where flat timing of the hierarchy read 21 ps and 34 ps before.
-# Each buffer adds 30 ps at SS and 16 ps at FF, so three leave about +9 ps
-# and -18 ps, and four +39 ps and -2 ps.
-set best 3
-if {[trim_worst $before] < [trim_worst $after]} {
-    error "clock trim: the top's registers are already later than the banks'"
-}
-set predicted {}
+# The count whose larger offset of the top from the banks, at SS or FF,
+# is the smallest
+set steps {}
 foreach scene $trim_scenes {
-    set step [expr {[dict get $after $scene] - [dict get $before $scene]}]
-    dict set predicted $scene [expr {[dict get $after $scene] + ($best - 1) * $step}]
-    puts [format "clock trim: %s step %.1f ps a buffer" $scene $step]
+    dict set steps $scene [expr {[dict get $after $scene] - [dict get $before $scene]}]
+    puts [format "clock trim: %s step %.1f ps a buffer, top less banks %.1f ps flat before any" \
+        $scene [dict get $steps $scene] [dict get $flat_offsets $scene]]
+}
+set best 0
+set best_worst inf
+for {set count 0} {$count <= 8} {incr count} {
+    set worst 0.0
+    set line [format "clock trim: %d buffers," $count]
+    foreach scene $trim_scenes {
+        set offset [expr {[dict get $flat_offsets $scene] + $count * [dict get $steps $scene]}]
+        set worst [expr {max($worst, abs($offset))}]
+        append line [format " %+.1f ps %s" $offset [dict get {slow SS fast FF} $scene]]
+    }
+    puts $line
+    if {$worst < $best_worst} {
+        set best $count
+        set best_worst $worst
+    }
+}
+if {$best == 0} {
+    set trim [lindex [lsort [lmap inst [$block getInsts] {
+        expr {[string match clk_register_trim* [$inst getName]] ? [$inst getName] : [continue]}
+    }]] 0]
+    if {$trim eq "" || ![llength [get_cells -quiet $trim]]} {
+        error "clock trim: the trial buffer is not found"
+    }
+    remove_buffers [get_cells $trim]
 }
 for {set count 2} {$count <= $best} {incr count} {
     set net [[[$block findInst u_clk_mux.u_mux] findITerm Y] getNet]

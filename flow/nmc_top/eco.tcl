@@ -106,24 +106,28 @@ detailed_route -output_drc $drc_file
 # Hold and setup on the routed top
 # -----------------------------------------------------------------------------
 
-# Three edits on the extracted top, routed together afterwards:
-#  1. hold cells on input cones short of setup step down in size while their
-#     paths keep 15 ps of hold (hold_trim.tcl);
+# Edits on the extracted top, routed together afterwards:
+#  1. every hold cell steps down in size, and an HB1 goes, while its paths
+#     keep trim_hold at both corners (hold_trim.tcl);
 #  2. a setup repair by sizing and buffering, the hold cells untouched, for
-#     paths under 30 ps such as the fill bus into the far bank and the
-#     request heads behind the trimmed cones;
-#  3. each endpoint under 10 ps of hold gets a hold buffer. In shift the
-#     top's and the ring's registers share one clock, and the clk trim
-#     brings the first nearer the second; nearly all such endpoints are scan
-#     inputs fed straight from the neighbouring flop, which have setup to
-#     spare in every mode.
-# A second round on the new extraction takes the steps that the first
-# round's readings refused, since the repair and the rerouted nets move hold
-# on the input cones by 10 ps and more.
+#     paths under repair_setup such as the fill bus into the far bank and
+#     the request heads;
+#  3. each endpoint under hold_floor gets a hold buffer, mostly scan inputs
+#     where a chain passes from one clock leaf to a later one.
+# The first round makes all three, the next two only the third on a new
+# extraction. Sign-off's own extraction read the hold of such endpoints up
+# to 3 ps below this one's (run nmc_top_clock_04), so the floor lies 4 ps
+# above the 15 ps that the top keeps at FF.
 set repair_setup 30
-set trim_setup   40
-set trim_hold    15
-set hold_floor   10
+set trim_hold    19
+set hold_floor   19
+set cross_margin 12
+
+set ring_clock_pins [all_registers -clock ring_clk -clock_pins]
+set ring_flops {}
+foreach pin $ring_clock_pins {
+    dict set ring_flops [get_full_name [$pin instance]] 1
+}
 
 proc hold_cell_area {} {
     set area 0.0
@@ -144,7 +148,7 @@ set_false_path -hold -from [get_clocks clk] -to $scan_links
 
 define_process_corner -ext_model_index 0 X
 set routed_spef $build_dir/reports/9_eco_routed.spef
-foreach round {1 2} {
+foreach round {1 2 3} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $routed_spef
     foreach scene {slow fast} {
@@ -162,20 +166,25 @@ foreach round {1 2} {
 
     global_route -start_incremental
 
-    # 1. Hold cells on the input cones
-    source flow/nmc_top/hold_trim.tcl
+    # 1 and 2 in the first round only: later rounds add hold cells and
+    # nothing else, so that the last extraction reads what is routed
+    set trim_touched {}
+    if {$round == 1} {
+        # 1. Hold cells sized to the routed hold
+        source flow/nmc_top/hold_trim.tcl
 
-    # 2. Setup repair, hold cells held
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[string match HB* [[$inst getMaster] getName]]} {
-            lappend held [$inst getName]
+        # 2. Setup repair, hold cells held
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[string match HB* [[$inst getMaster] getName]]} {
+                lappend held [$inst getName]
+            }
         }
+        set_dont_touch [get_cells $held]
+        set_opt_config -area_per_period 20
+        repair_timing -setup -setup_margin $repair_setup -skip_last_gasp -skip_buffer_removal
+        unset_dont_touch [get_cells $held]
     }
-    set_dont_touch [get_cells $held]
-    set_opt_config -area_per_period 20
-    repair_timing -setup -setup_margin $repair_setup -skip_last_gasp -skip_buffer_removal
-    unset_dont_touch [get_cells $held]
 
     # 3. Hold floor
     tee -variable text -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -187,6 +196,23 @@ foreach round {1 2} {
         }
     }
     puts "eco: round $round, [llength $short] endpoints under $hold_floor ps of hold"
+
+    # In shift the ring-clock tree launches into the clk tree, which starts
+    # 50 to 70 ps later behind its own multiplexer. Over such long clock
+    # paths sign-off read up to 10 ps less hold than this extraction (run
+    # nmc_top_clock_04), so these endpoints keep cross_margin more.
+    tee -variable text -quiet [list report_checks -path_delay min -from $ring_clock_pins -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_floor + $cross_margin}] -format end -digits 1]
+    set crossing 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)/(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> inst pin slack]} {
+            if {[dict exists $ring_flops $inst]} continue
+            lappend short $inst/$pin
+            incr crossing
+        }
+    }
+    puts "eco: round $round, $crossing endpoints on the clk tree under [expr {$hold_floor + $cross_margin}] ps\
+        of hold from the ring-clock tree"
     set touched $trim_touched
     foreach pin [lsort -unique $short] {
         set iterm [$block findITerm $pin]

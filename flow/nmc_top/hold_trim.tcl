@@ -1,20 +1,17 @@
 # =============================================================================
-# hold_trim.tcl : hold cells on the input cones, sized to the routed hold
+# hold_trim.tcl : hold cells sized to the routed, extracted hold
 # =============================================================================
 
-# Sourced by eco.tcl on the routed, extracted top. The layout stages pad
-# the input cones for hold from the estimates of global routing, in cells
-# of 15 to 40 ps at FF that cost two and a half times as much at SS. On the
-# routed top many cones keep 30 to 60 ps of hold at FF while their setup at
-# SS is under 20 ps (run record nmc_top_eco_05). Here each hold cell on a
-# cone short of setup steps down one size at a time, HB4 to HB3 to HB2 to
-# HB1, for as long as every path through it keeps trim_hold of hold at
-# both corners; a step that leaves less is taken back. Nets and places
-# stay, since each smaller cell fits where the larger one stood; the caller
+# Sourced by eco.tcl on the routed, extracted top with both corners loaded.
+# The layout stages pad for hold from placement and global-route estimates,
+# and on the routed top many cones keep 30 to 60 ps of hold at FF that cost
+# two and a half times as much at SS (run record nmc_top_eco_05). Each hold
+# cell steps down one size at a time, HB4 to HB3 to HB2 to HB1, and an HB1
+# is taken out, for as long as every path through it keeps trim_hold of
+# hold at both corners; a step that leaves less is taken back. The caller
 # routes the touched nets again.
 #
-# Inputs: trim_setup and trim_hold (ps). Output: trim_touched, the nets of
-# the resized cells.
+# Inputs: trim_hold (ps). Output: trim_touched, the nets to route again.
 
 set trim_steps {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
@@ -33,64 +30,98 @@ proc trim_slack {pin side} {
     return $value
 }
 
-# The hold cells whose output lies on a path from an input port
+proc trim_signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# Hold cells that may change, the most hold first
 proc trim_cells {} {
-    global trim_smaller
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![dict exists $trim_smaller $master]} continue
-        if {[$inst isDoNotTouch]} continue
-        lappend cells [$inst getName]
+        if {![string match HB*xp67_ASAP7_75t_R $master] || [$inst isDoNotTouch]} continue
+        set name [$inst getName]
+        lappend cells [list [trim_slack $name/Y min] $name]
     }
-    return $cells
+    return [lsort -real -decreasing -index 0 $cells]
 }
 
 set trim_touched {}
 set trim_steps_taken 0
+set trim_removed 0
 set trim_steps_refused 0
 set trim_block [ord::get_db_block]
 
-for {set pass 1} {$pass <= 4} {incr pass} {
-    # Cells on paths short of setup, the shortest first
-    set ranked {}
-    foreach name [trim_cells] {
-        set out "$name/Y"
-        set setup [trim_slack $out max]
-        if {$setup >= $trim_setup} continue
-        lappend ranked [list $setup $name]
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    set taken 0
-    foreach item $ranked {
-        lassign $item setup name
-        set inst [$trim_block findInst $name]
-        set out "$name/Y"
-        # One step at a time, kept while hold holds
-        while {1} {
-            set master [[$inst getMaster] getName]
-            if {![dict exists $trim_smaller $master]} break
-            if {[trim_slack $out max] >= $trim_setup} break
-            set smaller [dict get $trim_smaller $master]
-            replace_cell [get_cells $name] $smaller
-            if {[trim_slack $out min] < $trim_hold} {
-                replace_cell [get_cells $name] $master
-                incr trim_steps_refused
-                break
-            }
-            incr taken
-            incr trim_steps_taken
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    lappend trim_touched $net
-                }
-            }
+foreach item [trim_cells] {
+    lassign $item hold name
+    if {$hold < $trim_hold} continue
+    set inst [$trim_block findInst $name]
+
+    # Smaller sizes, one step at a time
+    set stepped 0
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $trim_smaller $master]} break
+        replace_cell [get_cells $name] [dict get $trim_smaller $master]
+        if {[trim_slack $name/Y min] < $trim_hold} {
+            replace_cell [get_cells $name] $master
+            incr trim_steps_refused
+            break
         }
+        incr trim_steps_taken
+        set stepped 1
     }
-    puts [format "hold trim: pass %d, %d cells short of %.0f ps of setup, %d steps taken" \
-        $pass [llength $ranked] $trim_setup $taken]
-    if {!$taken} break
+    if {$stepped} {
+        lappend trim_touched {*}[trim_signal_nets $inst]
+    }
+    if {[[$inst getMaster] getName] ne "HB1xp67_ASAP7_75t_R"} continue
+
+    # An HB1 whose own delay at FF is less than its spare hold goes, its
+    # loads joined to its input net. The removal is judged before the edit,
+    # since the timer reads joined nets by estimate until they are routed.
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    set delay 0.0
+    foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] \
+            - [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    if {[trim_slack $name/Y min] - $delay < $trim_hold + 2.0} continue
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend trim_touched [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        $iterm disconnect
+        $iterm connect $input
+    }
+    lappend trim_touched [$input getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr trim_removed
 }
-set trim_touched [lsort -unique $trim_touched]
-puts "hold trim: $trim_steps_taken steps taken, $trim_steps_refused refused, [llength $trim_touched] nets to route again"
+
+# Nets by name, since a removed cell takes its output net with it
+set names [lsort -unique $trim_touched]
+set trim_touched {}
+foreach name $names {
+    if {[string first / $name] >= 0} {
+        set iterm [$trim_block findITerm $name]
+        if {$iterm ne "NULL"} {
+            lappend trim_touched [$iterm getNet]
+        }
+        continue
+    }
+    set net [$trim_block findNet $name]
+    if {$net ne "NULL"} {
+        lappend trim_touched $net
+    }
+}
+puts "hold trim: $trim_steps_taken steps taken, $trim_removed cells removed, $trim_steps_refused refused,\
+    [llength $trim_touched] nets to route again"

@@ -3,7 +3,7 @@
 # =============================================================================
 
 SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_bank targets-nmc_top \
-                  flat-timing scan-sim ir-shift xcheck scan-link-proof
+                  flat-timing scan-sim ir-shift xcheck scan-link-proof bumps-check-nmc_top
 
 # The bank's whole run comes first: the top's levels check reads it. Only
 # one whole run goes at a time. SIGNOFF_FLAGS=--record renews the figures in

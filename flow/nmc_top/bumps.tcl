@@ -6,7 +6,12 @@ source flow/nmc_top/setup.tcl
 read_db $build_dir/1_floorplan.odb
 
 set block [ord::get_db_block]
+# BUMPS_OUT writes elsewhere, for the check that the committed file is
+# the one this floorplan gives
 set output flow/nmc_top/bumps.toml
+if {[info exists ::env(BUMPS_OUT)]} {
+    set output $::env(BUMPS_OUT)
+}
 
 # Bumps of 20 um on a 50 um grid, centred on the die, VDD and VSS in a
 # checkerboard with VDD at the south-west corner

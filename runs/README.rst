@@ -258,6 +258,34 @@ are named. Hold is the worst of the slow and fast corners.
      - 9.77% of cell area
      - incremental
      - 0
+   * - `nmc_top_eco_06 <nmc_top_eco_06.rst>`_
+     - every hold cell sized to the routed hold, floors of 10 and 16 ps
+     - +30.1 (sign-off, floor 10)
+     - +9.4 (sign-off, floor 10)
+     - 8.29% (floor 10), about 10.3% (floor 16)
+     - incremental
+     - 0
+   * - `nmc_top_clock_04 <nmc_top_clock_04.rst>`_
+     - chains ordered by clock arrival, clk trim from the flat reading, floor 19 ps
+     - +35.3 (sign-off)
+     - +15.7 (sign-off)
+     - 9.36% of cell area
+     - incremental
+     - 0
+   * - `nmc_top_clock_05 <nmc_top_clock_05.rst>`_
+     - spill read-data registers clocked late, not taken
+     - -1.8 (ECO extraction)
+     - +13.4 (sign-off, first trial)
+     - 392.4 um2 against 391.8
+     - incremental
+     - not checked
+   * - `nmc_top_eco_07 <nmc_top_eco_07.rst>`_
+     - hold cells merged in pairs, not taken
+     - +23.3 (sign-off)
+     - +12.2 (sign-off)
+     - 9.06% of cell area
+     - incremental
+     - not checked
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and

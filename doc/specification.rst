@@ -664,8 +664,8 @@ up to 3.5 ps below this one, so the floor lies 4 ps above the 15 ps that
 the top is to keep at FF. In shift the ring-clock tree launches into the
 ``clk`` tree, which starts 50 to 70 ps later behind its own multiplexer.
 Over such long clock paths sign-off read up to 10 ps less hold than the
-ECO's extraction, so those endpoints keep 12 ps more (runs nmc_top_eco_06
-and nmc_top_clock_04).
+ECO's extraction (run nmc_top_clock_05), so those endpoints keep 12 ps more
+(run nmc_top_clock_04).
 
 9.2 Bank
 --------

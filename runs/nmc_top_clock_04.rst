@@ -29,7 +29,11 @@ Its layouts are those that release 1.3 is built from.
 - ``flow/nmc_top/eco.tcl`` sizes every hold cell (run nmc_top_eco_06) at
   19 ps, repairs setup, and puts a hold cell on each endpoint under 19 ps,
   then repeats only the last step on two more extractions. Endpoints on the
-  ``clk`` tree fed from the ring-clock tree keep 12 ps more, for shift.
+  ``clk`` tree fed from the ring-clock tree keep 12 ps more, for shift: on
+  the first trial of run nmc_top_clock_05 the sign-off read +6.6 ps on such
+  a path (``u_ring.u_command.held_data[6]`` into ``u_ring.mask[6]``) where
+  the ECO's extraction read +16.7 ps. Elsewhere the sign-off read up to
+  3.5 ps below the ECO's extraction, hence the 19 ps floor.
 
 The trim's reading on the routed top:
 

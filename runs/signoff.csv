@@ -20,16 +20,16 @@ nmc_top,bench_fills_per_kcycle,1000
 nmc_top,bench_nodes_per_kcycle,4000
 nmc_top,bench_pop_latency_cycles,3
 nmc_top,bench_request_latency_cycles,8
-nmc_top,cell_area_um2,4413.72
+nmc_top,cell_area_um2,4305.28
 nmc_top,core_area_um2,126026
 nmc_top,die_area_um2,126332
 nmc_top,excepted_endpoints,6474
 nmc_top,exceptions,24
-nmc_top,hold_slack_ns,0.009404
+nmc_top,hold_slack_ns,0.015566
 nmc_top,max_delays_ns,1
 nmc_top,period_ns,1
-nmc_top,power_mw,149.895
-nmc_top,setup_slack_ns,0.024427
+nmc_top,power_mw,149.793
+nmc_top,setup_slack_ns,0.030397
 nmc_top,synth_cells,18376
 nmc_top,timed_endpoints,61364
-nmc_top,wire_length_um,530962
+nmc_top,wire_length_um,525684

@@ -49,6 +49,14 @@ The last line is this session's own reading, which puts the banks 15 to 20
 ps earlier than the flat one because a bank's insertion is measured alone
 with an ideal edge at its pin.
 
+The flat reading takes the bank's parasitics from its sign-off run where
+that run exists, and its own extraction otherwise. In the clean ``make
+signoff`` of release 1.3 the bank's sign-off came first, read the banks'
+registers 7 ps later at both corners, and the rule chose 3 buffers (+15.8
+ps at SS, -14.3 ps at FF) where the trials above, without it, chose 2. The
+released layouts therefore have 3 buffers, as the trial in the middle
+column of section 2 had.
+
 To see the count follow its input, the flat reading was edited once by
 hand, every bank's mean 45 ps later at both corners, and the ECO stage run
 again on it. It chose 4 buffers, and the unedited reading was put back:

@@ -9,11 +9,16 @@ accelerator places one ``nmc_top`` in each of its 48 ray-tracing clusters.
 The function of every port and register is given in the Ifrane-NMC interface
 and register map and is not repeated here.
 
-This document describes release 1.2. Its layouts are those of runs
-nmc_bank-13 and nmc_top_eco_05, signed off in run record signoff_clean_04
-and handed off in run record handoff_04. Every figure that was measured on
-a layout names the run record it comes from, and a figure that was not
-measured on the release 1.2 layouts says so. The corners are those of the
+This document describes release 1.3. The bank is that of release 1.2
+(run nmc_bank-13), with the same GDS, DEF and views. The top keeps the
+floorplan, outline and pins of release 1.2 and is built with the chain
+order, clk trim and hold sizing of run record nmc_top_clock_04. Both layouts
+were signed off in run record signoff_clean_05, and their hand-off is run
+record handoff_05. Figures that come only from the top's timing views were
+not measured again on the release 1.3 views, so they are those of release
+1.2 (run record handoff_04) and are marked so. Every figure that was measured
+on a layout names the run record it comes from, and a figure that was not
+measured on the release 1.3 layouts says so. The corners are those of the
 kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C).
 
@@ -106,10 +111,10 @@ following table for the earlier and the present bank.
      - 121,444
      - 126,332
 
-The top outline is therefore 566.460 x 223.020 um, which the final DEF and
-the abstract of run handoff_04 confirm. The places of the banks, the spill
-SRAMs and the keep-out below are those of the final DEF. The regions of the
-top are given in the following table.
+The top outline is therefore 566.460 x 223.020 um, which the final DEF of
+run signoff_clean_05 and the abstract of run handoff_04 confirm. The places
+of the banks, the spill SRAMs and the keep-out below are those of the final
+DEF. The regions of the top are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -228,15 +233,15 @@ and a group fills adjacent slots on one layer, every second track of M3
 (0.072 um) or M5 (0.096 um).
 The layer of each group is chosen by the pin placer, so the exact place of
 every bit is taken from the placed pin table of the hand-off (section 9). In
-release 1.2 every south and north pin is on M3, from x = 20.421 to
+releases 1.2 and 1.3 every south and north pin is on M3, from x = 20.421 to
 92.493 um on the south edge and 19.629 to 91.845 um on the north
 (``nmc_bank_pins.csv`` of run handoff_04).
 
 The east and west pins lie on M4 or M6, on every second track, in the pin
-strip above the SRAM columns (y 168.980 to 178.240 um). In release 1.2 they
-are all on M4, the east pins from y = 169.020 to 171.036 um and the west
-pins from 169.596 to 171.132 um. The ring and the scan chains therefore
-enter a bank on its east edge and leave on its west edge.
+strip above the SRAM columns (y 168.980 to 178.240 um). In releases 1.2
+and 1.3 they are all on M4, the east pins from y = 169.020 to 171.036 um and
+the west pins from 169.596 to 171.132 um. The ring and the scan chains
+therefore enter a bank on its east edge and leave on its west edge.
 
 2.3 Top pins
 ------------
@@ -245,7 +250,8 @@ The top has 4,089 signal pins: 2,418 on the south edge, 524 on the north,
 1,104 on the west and 43 on the east. Their rows are given in the following
 table. The places are those of the placed pin table of release 1.2
 (``nmc_top_pins.csv`` of run handoff_04), which agree with the rules of the
-floorplan script.
+floorplan script. Every pin of the final DEF of run signoff_clean_05 stands
+at the place and on the layer that this table gives.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +265,7 @@ floorplan script.
        drives it, so ``bc_data[512k+i]`` lies below the bank's
        ``bc_data[i]``, and likewise ``bc_node[10k+i]``, ``bc_mask[16k+i]``,
        ``bc_valid[k]`` and ``bc_error[k]``
-     - Layer of the bank pin, M3 in release 1.2
+     - Layer of the bank pin, M3 in releases 1.2 and 1.3
      - x of the bank pin plus 46.080 + 123.552 k um
    * - South, requests
      - For unit 0 to 15 ``req_valid[u]``, ``req_ready[u]``,
@@ -293,10 +299,10 @@ floorplan script.
 The floorplan stops with an error if the request row does not fit between
 the broadcasts of banks 1 and 2. The east row is centred on the lower of
 bank 3's ``scan_in[0]`` and a point 14.384 um below the keep-out, and the
-keep-out sets it. In release 1.2 the fill and east rows stand exactly at the
-script's places. The pin placer can move a pin by a track or two from the
-script's place, as it did on the west edge of an earlier layout, so the
-placed pin table of the hand-off is the reference.
+keep-out sets it. In releases 1.2 and 1.3 the fill and east rows stand
+exactly at the script's places. The pin placer can move a pin by a track or
+two from the script's place, as it did on the west edge of an earlier
+layout, so the placed pin table of the hand-off is the reference.
 
 3 Clocks
 ========
@@ -347,15 +353,39 @@ The bank clock pins do not hang on the top's register tree. The top's clock
 stage gives each bank pin a branch of its own from the port and adds delay
 buffers until the bank's registers, behind the bank's own insertion delay,
 are clocked together with the top's registers, as far as the placement
-estimate tells. The ECO stage then trims the balance on the routed top with
-extracted parasitics. Banks 1 and 2, nearer the port, get one BUFx2 in
-front of their taps, and the top's register tree gets three BUFx4 behind
-its ``clk`` multiplexer. The count of three is set from flat timing of the
-hierarchy (run record nmc_top_eco_02), so after a rebuild of either level
-``make flat-timing`` must be run again before the trim is trusted. Whoever
-rebuilds the top must first write the bank's views (``make views-nmc_bank``),
-because the clock and ECO stages stop when the bank's insertion file is
-missing.
+estimate tells. The ECO stage then trims the balance on the routed top.
+
+The trim is made in two steps. First the bank branches are trimmed against
+each other with extracted parasitics, and in release 1.3 banks 1 and 2,
+nearer the port, get one BUFx2 each in front of their taps. Then BUFx4
+delay buffers are put behind the top's ``clk`` multiplexer. Their count is
+the one for which the larger offset between the top's mean register
+arrival and the banks' mean, at SS or at FF, is smallest. The means are
+read flat at SS and FF on the routed top before the ECO stage, with the top
+extracted afresh and the bank's parasitics, and are written to
+``build/nmc_top/arrivals/arrivals.txt``. In release 1.3 the count is three,
+which on the flat reading puts the top's mean 15.8 ps after the banks' at
+SS and 14.3 ps before it at FF (run record signoff_clean_05):
+
+.. code-block:: text
+
+   clock trim: 2 buffers, -13.9 ps SS -29.4 ps FF
+   clock trim: 3 buffers, +15.8 ps SS -14.3 ps FF
+   clock trim: 4 buffers, +45.5 ps SS +0.7 ps FF
+   clock trim: 3 buffers behind u_clk_mux, top less banks 32.8 ps SS, -2.0 ps FF
+
+The last line is the ECO session's own estimate, in which a bank's
+insertion is read alone with an ideal edge at its pin and comes out 15 to
+20 ps short. The count follows the flat reading only, so it is set again
+by every rebuild of either level. Note that the flat reading takes the
+bank's parasitics from the bank's sign-off where that has run, and from
+the bank's own extraction otherwise. The two put the banks' registers
+about 7 ps apart, which moved the count from two to three between the
+trials and the clean build (run record nmc_top_clock_04).
+
+Whoever rebuilds the top must first write the bank's views (``make
+views-nmc_bank``), because the clock and ECO stages stop when the bank's
+insertion file is missing.
 
 3.2 Insertion delays
 --------------------
@@ -388,39 +418,39 @@ registers is given.
      - 96.2
      - nmc_bank-13, handoff_04
    * - ``clk``, top registers from the port
-     - 496.9 to 533.9 (mean 519.0)
-     - mean 377.4
-     - 268.3 to 316.5 (mean 296.4)
-     - signoff_clean_04
+     - 500.0 to 536.0 (mean 522.3)
+     - mean 379.9
+     - 270.0 to 313.7 (mean 298.3)
+     - signoff_clean_05
    * - ``clk``, bank 0 registers from the top port
-     - 490.3 to 514.7 (mean 503.8)
+     - 496.7 to 521.1 (mean 510.2)
      - not measured
-     - 305.6 to 320.9 (mean 312.8)
-     - signoff_clean_04
+     - 310.4 to 325.8 (mean 317.6)
+     - signoff_clean_05
    * - ``clk``, bank 1 and 2 registers from the top port
-     - 487.9 to 512.9 (means 502.0 and 501.4)
+     - 487.2 to 512.2 (means 500.6 and 501.2)
      - not measured
-     - 291.6 to 307.5 (means 299.3 and 298.8)
-     - signoff_clean_04
+     - 291.1 to 306.7 (means 298.6 and 298.3)
+     - signoff_clean_05
    * - ``clk``, bank 3 registers from the top port
-     - 487.5 to 511.9 (mean 501.0)
+     - 488.1 to 512.6 (mean 501.6)
      - not measured
-     - 303.8 to 319.1 (mean 311.0)
-     - signoff_clean_04
+     - 304.1 to 319.4 (mean 311.3)
+     - signoff_clean_05
    * - ``ring_clk``, top registers from the port
-     - 456.4 to 490.2 (mean 478.9)
-     - mean 345.2
-     - 266.6 to 280.3 (mean 269.2)
-     - signoff_clean_04
+     - 461.8 to 501.4 (mean 487.8)
+     - mean 352.5
+     - 272.6 to 289.8 (mean 275.8)
+     - signoff_clean_05
    * - ``ring_clk``, bank registers from the top port
-     - 458.2 to 515.2
+     - 459.7 to 524.8
      - not measured
-     - 250.7 to 328.1
-     - signoff_clean_04
+     - 251.5 to 335.0
+     - signoff_clean_05
 
-The flat skew of ``clk`` over both levels is 46.4 ps at SS and 52.6 ps at
-FF, that of ``ring_clk`` 58.8 ps and 77.4 ps, and that of ``shift_clk_top``
-42.3 ps and 55.2 ps (signoff_clean_04). Inside one bank each bank shift
+The flat skew of ``clk`` over both levels is 48.8 ps at SS and 55.7 ps at
+FF, that of ``ring_clk`` 65.1 ps and 83.5 ps, and that of ``shift_clk_top``
+43.1 ps and 49.0 ps (signoff_clean_05). Inside one bank each bank shift
 clock spreads 40.7 ps at SS and 17.6 ps at FF. The insertion delay of
 ``shift_clk`` in the bank is not measured, because ``scan_en`` reaches the
 clock network as data in the views' constraints and spoils its late
@@ -428,7 +458,10 @@ arrival (nmc_bank-06).
 
 Each timing view carries the insertion of its clock pins as an earliest and
 a latest clock tree path. The rise values at an input transition of 0 ps
-are given in the following table, from the views of run handoff_04.
+are given in the following table, from the views of run handoff_04. The
+bank's views of release 1.3 are the same files. The top's rows are those of
+release 1.2, because the top's views of release 1.3 are written by its
+hand-off and have not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -454,13 +487,13 @@ are given in the following table, from the views of run handoff_04.
      - 301.2 to 373.4
      - 232.4 to 308.0
 
-The bank's ranges hold the means of its ``insertion.txt``. The top's view
-reads earlier than the skew check above (``clk`` at SS from 435.7 ps against
-487.5 ps). The view is timed on the layout's own extraction with no driving
-cell at the ports, while the skew check uses the sign-off's parasitics and
-the driving cells of the mode constraints. The difference has not been
-broken down further, so a level above that times the top by its view
-should allow for it.
+The bank's ranges hold the means of its ``insertion.txt``. In release 1.2
+the top's view read earlier than that release's skew check (``clk`` at SS
+from 435.7 ps against 487.5 ps). The view is timed on the layout's own
+extraction with no driving cell at the ports, while the skew check uses the
+sign-off's parasitics and the driving cells of the mode constraints. The
+difference has not been broken down further, so a level above that times
+the top by its view should allow for it.
 
 The arcs of the bank's timing views are written with propagated clocks, so
 they already hold the bank's insertion delay (``clk`` to ``bc_valid`` is
@@ -506,7 +539,7 @@ following table.
 Each bank rises 0.5 ns before the bank that feeds it, and its lockup latch
 passes the last bit only while its clock is low. The ideal windows of one
 shift period are given in the following table (scan shift simulation of
-run signoff_clean_04, zero delay, as in scan_shift_01).
+run signoff_clean_05, zero delay, as in scan_shift_01).
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +574,10 @@ run signoff_clean_04, zero delay, as in scan_shift_01).
      -
 
 Bank 3's first stages need about 0.2 ns of hold after the edge at its
-``shift_clk`` pin, so the top puts three or four HB4 delay cells between each
-``scan_in`` port and bank 3 (nmc_top_route_02). The shift slacks with
+``shift_clk`` pin, so the top puts delay cells between each ``scan_in``
+port and bank 3 (nmc_top_route_02). After the ECO stage has sized them,
+each input has three or four hold cells, two or three of them HB4
+(chain table of run signoff_clean_05). The shift slacks with
 parasitics are given in section 5.3.
 
 4 Resets
@@ -660,11 +695,14 @@ every scan input. They keep a 1 ns bound without hold check in func,
 capture and mbist, and are timed against the shift clocks in shift. A level
 above that times the banks by their views must apply the same exception.
 
-The port registers lie within 25.4 ps of the mean arrival, against a
+The port registers lie within 25.7 ps of the mean arrival, against a
 limit of 50 ps. Timed flat, with the banks' registers counted into the
-mean, the input paths meet setup by 23.6 ps at SS and hold by 9.4 ps at FF
-(run record signoff_clean_04), so a level above may take its reference from either
-mean.
+mean, the whole hierarchy meets setup by 23.0 ps at SS and hold by 12.1 ps
+at FF (run record signoff_clean_05), so a level above may take its
+reference from either mean. Neither worst path is an input path. The setup
+path is a scan link from the lockup latch of ``u_bank2`` into ``u_bank1``,
+which flat timing times at half a ``clk`` cycle in func, and the hold path
+is the bank's own SRAM address path.
 
 5.2 Bank
 --------
@@ -727,7 +765,7 @@ The present outline leaves the south strip as it was on the earlier one, so
 the lane and broadcast derivations stand. It lengthens the fill bus by
 5.2 um on each side of the middle of the north strip, as half the growth of
 the bank row. The budgets are kept, and the top's sign-off, which times the
-banks by their views, passes with them (signoff_clean_04).
+banks by their views, passes with them (signoff_clean_05).
 
 5.3 Timing results
 ------------------
@@ -745,22 +783,23 @@ Section 9 lists the full reports.
      - ``nmc_top``
    * - Setup at SS, func, capture and mbist
      - +53.4 ps
-     - +24.4 ps
+     - +30.4 ps
    * - Setup at SS, shift
      - +53.4 ps or more
-     - +252.2 ps
+     - +206.3 ps
    * - Hold at SS, every mode
      - +38.9 ps
-     - +22.9 ps
+     - +37.8 ps
    * - Hold at FF, every mode
      - +12.1 ps
-     - +9.4 ps
+     - +15.6 ps
    * - Flat setup at SS and hold at FF
      - part of the top's figures
-     - +23.6 ps and +9.4 ps
+     - +23.0 ps and +12.1 ps
 
-The figures come from run nmc_bank-13 for the bank and from run
-nmc_top_eco_05 and the whole runs of run record signoff_clean_04 for the top.
+The figures come from run nmc_bank-13 for the bank, which the bank's
+sign-off in run record signoff_clean_05 repeats, and from the whole runs of
+run record signoff_clean_05 for the top.
 
 6 Power grid, bumps and keep-out
 ================================
@@ -850,26 +889,26 @@ with the first at (33.230, 36.510) um. In the drop analysis each bump feeds
 every M9 strap of its net that lies wholly under it, at five points 4 um
 apart, and the rule gives 310 VDD and 320 VSS points on this die. The
 source file ``flow/nmc_top/bumps.toml`` is generated from the floorplan by
-``flow/nmc_top/bumps.tcl``.
+``flow/nmc_top/bumps.tcl`` (``make bumps-nmc_top``).
 
-The bump file has not been written again since the earlier outline of
-555.984 x 218.430 um. It still puts the first bump at (27.992, 34.215) um,
-5.2 um west and 2.3 um south of the grid above, and both drop runs of
-release 1.2 read it: the sign-off's drop analysis of the top feeds VDD at
-320 points and VSS at 310 (signoff_clean_04), and the shift-mode drop check
-uses the same points. The top's drop figures of section 6.3 therefore
-belong to bumps at the earlier places. The file must be written again and
-both drop runs repeated before they can be taken as figures of this die.
+The file of release 1.3 is written for the present outline. Both drop runs
+of section 6.3 read it, the sign-off's drop analysis and the shift-mode
+drop check, with VDD fed at 310 points and VSS at 320 (run record
+signoff_clean_05). The sign-off's own checks write the file again from the
+floorplan and compare it with the committed one (``bumps-check-nmc_top``),
+so a file left from an earlier outline fails the sign-off. Release 1.2 was
+analysed with the file of the earlier outline of 555.984 x 218.430 um,
+whose first bump lay at (27.992, 34.215) um.
 
 6.3 Drop and power
 ------------------
 
 The static drop is limited to 3% at 1.25 times the peak power, which is 2.4%
 at the peak, split as 2.0% for the top and 0.4% for a bank. The results of
-release 1.2 are given in the following table, as a share of 0.7 V, as the
-hand-off's summaries of run handoff_04 list them. They are estimates,
-because the SRAMs' power comes from their typical-only view with a
-correction up to the specified 5, 3 and 2 mW per macro.
+release 1.3 are given in the following table, as a share of 0.7 V, from
+the sign-off and the shift-mode drop check of run record signoff_clean_05.
+They are estimates, because the SRAMs' power comes from their typical-only
+view with a correction up to the specified 5, 3 and 2 mW per macro.
 
 .. list-table::
    :header-rows: 1
@@ -880,16 +919,16 @@ correction up to the specified 5, 3 and 2 mW per macro.
      - Run
    * - Power at the workload (TT)
      - 31.7 mW
-     - 149.9 mW, 138.1 mW of it in the banks and SRAMs
-     - signoff_clean_04
+     - 149.8 mW, 138.1 mW of it in the banks and SRAMs
+     - signoff_clean_05
    * - Static drop, functional
      - 0.287% on VDD, 0.260% on VSS (limit 0.4%)
-     - 0.736% on VDD, 0.691% on VSS (limit 2.0%)
-     - signoff_clean_04
+     - 0.709% on VDD, 0.741% on VSS (limit 2.0%)
+     - signoff_clean_05
    * - Static drop in shift, 1.25 times the power
-     - 0.198% at most, on VSS in ``u_bank0`` and ``u_bank3`` (limit 0.5%)
-     - 0.265% on VDD, 0.274% on VSS (limit 2.5%)
-     - signoff_clean_04
+     - 0.196% at most, on VSS in ``u_bank3`` (limit 0.5%)
+     - 0.255% on VDD and on VSS, at 28.6 mW (limit 2.5%)
+     - signoff_clean_05
 
 6.4 Keep-out
 ------------
@@ -925,10 +964,19 @@ stitched after global placement as follows:
   north, each run east to west in columns 3 um wide. The top's chains are
   eight sectors of equal count around the die centre.
 
-The lengths of release 1.2 are given in the following table, from the
+After the clock tree each of the top's segments is ordered again by clock
+arrival, to avoid hold cells on scan inputs that a link into a later clock
+leaf would need. The flops of each clock leaf or gate stay together,
+latest first, and the leaves follow each other latest first within windows
+of eight leaves along the placed order. The ``ring_clk`` part stays ahead
+of the ``clk`` part and a synchronizer's second stage behind its first.
+The reorder keeps every flop in its segment, so the lengths are those of
+the stitch. The bank's chains keep the order by place.
+
+The lengths of release 1.3 are given in the following table, from the
 chain tables of the final netlists and the scan shift simulation of run
-signoff_clean_04. The stitch stage stops when the chains of a level differ
-by more than 5%.
+signoff_clean_05. They equal those of release 1.2. The stitch stage stops
+when the chains of a level differ by more than 5%.
 
 .. list-table::
    :header-rows: 1
@@ -938,19 +986,19 @@ by more than 5%.
      - Run
    * - Bank segment
      - 546 or 547 flops, 4,373 flops in all
-     - signoff_clean_04
+     - signoff_clean_05
    * - Top segment
      - 621 or 622 flops, 4,972 flops in all
-     - signoff_clean_04
+     - signoff_clean_05
    * - Whole chain
      - 2,805 to 2,810 flops
-     - signoff_clean_04
+     - signoff_clean_05
    * - Polarity of ``scan_out`` against ``scan_in``
      - chains 0, 2, 4 and 6 inverted, 1, 3, 5 and 7 true
-     - signoff_clean_04
+     - signoff_clean_05
    * - Shift of two patterns through every chain
      - 5,748 cycles, passes
-     - signoff_clean_04
+     - signoff_clean_05
 
 A chain's length is four bank segments and one top segment, and its latency
 in shift cycles equals its length, because the latches cost no cycle. The
@@ -1092,7 +1140,8 @@ registers are given in full in the interface and register map, section 7.
 Each view is read back once by ``make handoff`` (the abstracts and
 netlists by OpenROAD, the GDS by KLayout, the parasitics, mode constraints
 and Liberty views by a timer), which writes ``build/handoff/handoff.txt``.
-On the layouts of release 1.2 all 75 items passed (run record handoff_04).
+On the layouts of release 1.3 all 75 items passed (run record handoff_05),
+as on those of release 1.2 (run record handoff_04).
 The typical and fast parasitics are read back in the functional mode only,
 and ``insertion.txt`` and the sign-off's SDC helper are not read back. The
 models are written with propagated clocks and no clock uncertainty, since
@@ -1146,8 +1195,9 @@ FF, the test modes at SS) stay in ``build/handoff/results`` as
 
 The figures that are set by a layout, and must be measured again after a
 rebuild of either level, are given in the following table with what sets
-each. The present figures are those of release 1.2, from run records
-signoff_clean_04 and handoff_04.
+each. The present figures are those of release 1.3, from run record
+signoff_clean_05, except those taken from the top's hand-off views, which
+are of release 1.2 (run record handoff_04).
 
 .. list-table::
    :header-rows: 1
@@ -1165,8 +1215,12 @@ signoff_clean_04 and handoff_04.
    * - Chain lengths and polarity
      - The scan stitch of each level and the chain table
    * - Slacks, skew and the top's clock arrivals
-     - The whole sign-off of each level, the skew script and flat timing,
-       which also decides the ECO stage's clock trim
+     - The whole sign-off of each level, the skew script and flat timing
+   * - Clock trim behind the top's ``clk`` multiplexer
+     - The flat arrivals of the routed top, read before its ECO stage
+       (section 3.1)
+   * - Order of the top's chain segments
+     - The clock tree of the top (section 7.1)
    * - Static drop
      - The sign-off of each level and the shift-mode drop check, the top
        with a bump file written for its outline (section 6.2)

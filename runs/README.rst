@@ -318,4 +318,7 @@ Record                                              Contents
 `signoff_clean_04 <signoff_clean_04.rst>`_          make signoff from a clean checkout, release 1.2
 `release_03 <release_03.rst>`_                      Release bars of both levels, release 1.2
 `handoff_04 <handoff_04.rst>`_                      make handoff of the release 1.2 layouts
+`signoff_clean_05 <signoff_clean_05.rst>`_          make signoff from a clean checkout, release 1.3
+`handoff_05 <handoff_05.rst>`_                      make handoff of the release 1.3 layouts
+`release_04 <release_04.rst>`_                      Release bars of both levels, release 1.3
 ==================================================  ============================================

@@ -14,11 +14,10 @@ This document describes release 1.3. The bank is that of release 1.2
 floorplan, outline and pins of release 1.2 and is built with the chain
 order, clk trim and hold sizing of run record nmc_top_clock_04. Both layouts
 were signed off in run record signoff_clean_05, and their hand-off is run
-record handoff_05. Figures that come only from the top's timing views were
-not measured again on the release 1.3 views, so they are those of release
-1.2 (run record handoff_04) and are marked so. Every figure that was measured
-on a layout names the run record it comes from, and a figure that was not
-measured on the release 1.3 layouts says so. The corners are those of the
+record handoff_05, whose views give the figures of the timing views and
+abstracts below. Every figure that was measured on a layout names the run
+record it comes from, and a figure that was not measured on the release 1.3
+layouts says so. The corners are those of the
 kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C).
 
@@ -30,7 +29,7 @@ kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 
 The bank outline is 111.672 x 178.740 um, which is 2,068 sites of 0.054 um
 by 662 rows of 0.27 um, 19,960 um2 and an aspect ratio of 1.60:1. The core
-equals the die, as in the final DEF and the abstract of run handoff_04. The
+equals the die, as in the final DEF and the abstract of run handoff_05. The
 routed cells and SRAMs fill 54.0% of it (floorplan check of run
 signoff_clean_04), against 56.8% of the earlier outline of 108.972 x
 174.150 um (2,018 sites by 645 rows). The regions of the bank, with the
@@ -112,7 +111,7 @@ following table for the earlier and the present bank.
      - 126,332
 
 The top outline is therefore 566.460 x 223.020 um, which the final DEF of
-run signoff_clean_05 and the abstract of run handoff_04 confirm. The places
+run signoff_clean_05 and the abstract of run handoff_05 confirm. The places
 of the banks, the spill SRAMs and the keep-out below are those of the final
 DEF. The regions of the top are given in the following table.
 
@@ -235,7 +234,7 @@ The layer of each group is chosen by the pin placer, so the exact place of
 every bit is taken from the placed pin table of the hand-off (section 9). In
 releases 1.2 and 1.3 every south and north pin is on M3, from x = 20.421 to
 92.493 um on the south edge and 19.629 to 91.845 um on the north
-(``nmc_bank_pins.csv`` of run handoff_04).
+(``nmc_bank_pins.csv`` of runs handoff_04 and handoff_05).
 
 The east and west pins lie on M4 or M6, on every second track, in the pin
 strip above the SRAM columns (y 168.980 to 178.240 um). In releases 1.2
@@ -248,8 +247,8 @@ therefore enter a bank on its east edge and leave on its west edge.
 
 The top has 4,089 signal pins: 2,418 on the south edge, 524 on the north,
 1,104 on the west and 43 on the east. Their rows are given in the following
-table. The places are those of the placed pin table of release 1.2
-(``nmc_top_pins.csv`` of run handoff_04), which agree with the rules of the
+table. The places are those of the placed pin table of release 1.3
+(``nmc_top_pins.csv`` of run handoff_05, 4,089 rows), which agree with the rules of the
 floorplan script. Every pin of the final DEF of run signoff_clean_05 stands
 at the place and on the layer that this table gives.
 
@@ -411,12 +410,12 @@ registers is given.
      - 289.7
      - 223.1
      - 185.6
-     - nmc_bank-13, handoff_04
+     - nmc_bank-13, handoff_04, handoff_05
    * - ``ring_clk``, bank registers from the bank pin
      - 157.6
      - 118.3
      - 96.2
-     - nmc_bank-13, handoff_04
+     - nmc_bank-13, handoff_04, handoff_05
    * - ``clk``, top registers from the port
      - 500.0 to 536.0 (mean 522.3)
      - mean 379.9
@@ -458,10 +457,9 @@ arrival (nmc_bank-06).
 
 Each timing view carries the insertion of its clock pins as an earliest and
 a latest clock tree path. The rise values at an input transition of 0 ps
-are given in the following table, from the views of run handoff_04. The
-bank's views of release 1.3 are the same files. The top's rows are those of
-release 1.2, because the top's views of release 1.3 are written by its
-hand-off and have not been measured.
+are given in the following table, from the views of run handoff_05. The
+bank's rows equal those of release 1.2 (run handoff_04), since its views
+are written from the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -479,17 +477,18 @@ hand-off and have not been measured.
      - 114.6 to 128.4
      - 93.0 to 106.3
    * - ``nmc_top``, ``clk``
-     - 435.7 to 508.4
-     - 328.9 to 376.0
-     - 251.8 to 303.1
+     - 437.1 to 510.3
+     - 329.6 to 375.6
+     - 252.5 to 304.9
    * - ``nmc_top``, ``ring_clk``
-     - 412.6 to 481.6
-     - 301.2 to 373.4
-     - 232.4 to 308.0
+     - 417.3 to 487.9
+     - 301.9 to 378.7
+     - 233.0 to 312.8
 
-The bank's ranges hold the means of its ``insertion.txt``. In release 1.2
-the top's view read earlier than that release's skew check (``clk`` at SS
-from 435.7 ps against 487.5 ps). The view is timed on the layout's own
+The bank's ranges hold the means of its ``insertion.txt``. The top's view
+reads earlier than the skew check of signoff_clean_05 (``clk`` at SS from
+437.1 ps against 487.2 ps at the earliest bank register), as it did in
+release 1.2 (435.7 ps against 487.5 ps). The view is timed on the layout's own
 extraction with no driving cell at the ports, while the skew check uses the
 sign-off's parasitics and the driving cells of the mode constraints. The
 difference has not been broken down further, so a level above that times
@@ -498,7 +497,8 @@ the top by its view should allow for it.
 The arcs of the bank's timing views are written with propagated clocks, so
 they already hold the bank's insertion delay (``clk`` to ``bc_valid`` is
 401.9 ps at SS and 237.0 ps at FF for the smallest transition and load, in
-the views of run handoff_04), and it must not be added again.
+the views of run handoff_05 as in those of handoff_04), and it must not be
+added again.
 
 3.3 Shift clocks
 ----------------
@@ -1196,8 +1196,8 @@ FF, the test modes at SS) stay in ``build/handoff/results`` as
 The figures that are set by a layout, and must be measured again after a
 rebuild of either level, are given in the following table with what sets
 each. The present figures are those of release 1.3, from run record
-signoff_clean_05, except those taken from the top's hand-off views, which
-are of release 1.2 (run record handoff_04).
+signoff_clean_05 and, for the timing views and abstracts, from run record
+handoff_05.
 
 .. list-table::
    :header-rows: 1

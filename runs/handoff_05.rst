@@ -26,3 +26,14 @@ parasitics are read back in the functional mode only, ``insertion.txt`` is
 not read back, and the port-path reports of the timing sessions stay in
 ``build/handoff/results`` unread. The top's drop figures now rest on the
 bump file of its present outline.
+
+The clock tree paths of the top's three Liberty views were read afterwards
+for the integration notes (rise values at an input transition of 0 ps,
+earliest to latest): ``clk`` 437.1 to 510.3 ps at SS, 329.6 to 375.6 ps at
+TT and 252.5 to 304.9 ps at FF; ``ring_clk`` 417.3 to 487.9, 301.9 to
+378.7 and 233.0 to 312.8 ps. The bank's views give the same values as in
+handoff_04 (``clk`` 267.6 to 309.4 ps at SS, 172.8 to 199.5 ps at FF), and
+its ``clk`` to ``bc_valid`` arc reads 401.9 ps at SS and 237.0 ps at FF,
+so the fast view holds fast delays. The top's abstract is 566.460 x
+223.020 um and its pin table holds 4,089 rows (2,418 south, 524 north,
+1,104 west, 43 east).

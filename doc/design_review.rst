@@ -16,8 +16,13 @@ changed sections of the specification (clock structure, port registers,
 chain order and hold plan), worked budgets at SS and FF, the sign-off's
 window for port registers and shift hold across the stagger through the
 plan for release 1.3 before its clock stage was changed, and gave rows DR15
-to DR20. Every fix is part of the specification and the interface
-document.
+to DR20. A fourth, by one engineer given only the requirements, the change
+request for the spill BIST of release 1.4 and the changed sections of the
+specification and the interface document, worked the spill BIST under full
+traffic, its drain, ``HASH_MASK``, each reset alone in mid-BIST, the start
+rules and the new flops in shift and capture through the plan before the
+RTL patch was written, and gave rows DR21 to DR30. Every fix is part of the
+specification and the interface document.
 
 The findings are listed in the following table.
 
@@ -254,3 +259,97 @@ The findings are listed in the following table.
        the ECO's extraction.
      - runs nmc_top_clock_04, nmc_top_eco_07
      - passed: sign-off hold at FF +15.7 ps
+   * - DR21
+     - A reset of the clk domain alone drops a ``HASH_MASK`` transfer, so the
+       ring copy differs from the working copy. During a spill BIST under
+       traffic, a ``BIST_CTRL`` write of 0, 2 or an ignored 1 reloads the
+       ring copy, and requests go to the wrong bank, which broadcasts
+       another node's data without an error flag.
+     - high
+     - The transfer carries a two-bit code. The working copy loads only on a
+       ``HASH_MASK`` transfer and on a whole-block start that the sequencer
+       takes (interface document 7.2, specification 11.1).
+     - patched testbench run spill_hash
+     - open
+   * - DR22
+     - Three rules decide whether a start is ignored (written while busy,
+       arriving while busy, ``STATUS`` bit 1 set), and they disagree near
+       the end of a BIST because bit 1 lags the clk domain.
+     - medium
+     - One rule, decided in the clk domain. Software writes a start only while
+       bit 1 is low (interface document 7.2, specification 2.6).
+     - patched testbench run spill_start
+     - open
+   * - DR23
+     - ``STATUS`` bits have no stated set and clear points, and busy, done
+       and the acknowledge cross on separate synchronizers, so software can
+       read the old done after bit 0 clears.
+     - medium
+     - The edges of busy, done and the result are stated, with the skew of
+       one ``ring_clk`` cycle between bits and when the result is stable
+       (interface document 7.2).
+     - patched testbench runs spill_bist and spill_start
+     - open
+   * - DR24
+     - No rule protects a live ray's spill entries, which a spill BIST
+       empties, and the time the spill ports stay closed is not given.
+     - medium
+     - Operating rule added, the pushed word's loss and the later pop's error
+       stated, and the closed time given as about 5,130 cycles plus the drain
+       (interface document 8.2, specification 2.6).
+     - patched testbench run spill_bist
+     - open
+   * - DR25
+     - The reset table keeps node data across ``rst_n`` alone, which is false
+       after an abandoned whole-block BIST.
+     - medium
+     - The row says that an abandoned whole-block BIST leaves nodes to be
+       filled again and an abandoned spill BIST leaves them as they were.
+     - patched testbench run spill_reset
+     - open
+   * - DR26
+     - A new flop stitched next to any flop of its clock can split a
+       synchronizer's stages or a ring-to-clk link, and it changes the chain
+       lengths.
+     - medium
+     - New flops join the chain ahead of the successor of a flop of the same
+       register or module on the same ungated leaf, never inside a
+       synchronizer or at a ring-to-clk link. The chain tables are read from
+       the ECO database and the balance is checked again (specification
+       11.2).
+     - scan shift simulation and floorplan check on the ECO top
+     - open
+   * - DR27
+     - The plan does not say how the new flops are clocked, whether an added
+       clock load moves port registers, or which hold floors the ECO's
+       repair keeps.
+     - medium
+     - New flops take an ungated leaf of a flop beside them. The repair works
+       on a database extracted as the sign-off extracts it, to +12 ps at FF
+       and +20 ps at SS (specification 11.2). Port registers are not moved.
+     - ECO sign-off configuration (timing, clocks), flat skew check
+     - open
+   * - DR28
+     - The new held bit from ``ring_clk`` to ``clk`` has no stated bound; a
+       late bit read as 0 would turn a spill start into a whole-block one.
+     - low
+     - The bit is one more held bit of the command transfer, read only after the
+       synchronized toggle and under the same 1 ns bound (specification
+       11.1).
+     - ECO sign-off configuration (crossings, timing)
+     - open
+   * - DR29
+     - The targets table has no row for the spill BIST under traffic or on
+       the final netlists.
+     - medium
+     - Row added (specification 10).
+     - patched testbench on the ECO netlist (gate simulation)
+     - open
+   * - DR30
+     - ``BIST_CTRL`` bits 15:2 and the values 0 to 3 are not all defined, and
+       the effect of a write of 2 on the hash is only implied.
+     - low
+     - Bits 15:2 are ignored, and a table gives each value of bits 1:0 with its
+       effect (interface document 7.2).
+     - patched testbench run spill_hash
+     - open

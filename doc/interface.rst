@@ -465,7 +465,8 @@ the rule applies to the unit ID.
 A fill line enters at the north port, is registered there, hashed and sent on
 one 512-bit bus to the four banks. A bank encodes it into eight 72-bit
 SEC-DED words and writes it with priority over reads, so one line is accepted
-every cycle. ``fill_ready`` is low during reset and BIST.
+every cycle. ``fill_ready`` is low during reset and during a BIST of the
+whole block. It stays high during a spill BIST.
 
 A fill is written three edges after its port transfer: the fill register
 at edge 1, the bank's fill register at edge 2 and the SRAM input register at
@@ -521,8 +522,12 @@ The outcome where spill commands meet is given in the following table.
      - The pop returns the pushed word
    * - Commands of two units of one SRAM in one cycle
      - Both are executed, one cycle apart, in round-robin order; each unit's order is kept
-   * - Memory BIST
+   * - Memory BIST, whole block or spill only
      - Every stack is empty afterwards
+   * - Command accepted in the last cycle before a BIST closes the spill ports
+     - Executed and answered before the test starts; a pushed word is then lost with the stack
+   * - Command accepted in the first cycle after a BIST opens the spill ports
+     - Executed on an empty stack, so a pop is answered with ``spill_rerror``
 
 7 Register ring
 ===============
@@ -596,16 +601,49 @@ The top's registers are listed in the following table.
    * - 0x2
      - ``BIST_CTRL``
      - WO
-     - 0: 1 starts the memory BIST of the whole block
+     - 1:0 start and kind (below), 15:2 ignored
    * - 0x3
      - ``STATUS``
      - RO
      - 0 transfer pending, 1 BIST busy, 2 BIST done, 3 BIST failed, 7:4 failing spill SRAMs
 
-A write to ``BIST_CTRL`` also sends the ring copy of ``HASH_MASK`` again. A
-write of 0 has no other effect, and a start while ``STATUS`` bit 1 is set is
-ignored. ``STATUS`` bits 3 and 7:4 cover the top's spill SRAMs and are valid
-while bit 2 is set. Each bank's result is read from its own node.
+The values of ``BIST_CTRL`` bits 1:0 are given in the following table.
+Every write starts a transfer (section 7.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 1:0
+     - Effect in the clk domain
+   * - 0 or 2
+     - None
+   * - 1
+     - Starts the BIST of the whole block (section 8.1) and loads the working
+       copy of ``HASH_MASK`` from the ring copy
+   * - 3
+     - Starts the spill BIST (section 8.2). The working copy of
+       ``HASH_MASK`` is left as it is.
+
+The clk domain decides whether a start is taken. A start that arrives there
+while a BIST of either kind is in progress is ignored and has no effect at
+all, so software writes a start only while ``STATUS`` bit 1 is low. The
+working copy of ``HASH_MASK`` therefore changes only on a ``HASH_MASK``
+transfer or a whole-block start that is taken. A spill BIST runs under
+request traffic, and no write to ``BIST_CTRL`` during it changes the bank
+hash in force, even where the ring copy differs from the working copy after
+a reset of the clk domain alone.
+
+``STATUS`` bits 1, 2, 3 and 7:4 show the last BIST of either kind. In the
+clk domain, busy rises and done falls at the edge that takes a start. The
+failed bit and the failing SRAMs are loaded one ``clk`` cycle before done
+rises, and busy falls at the edge at which done rises. Each bit reaches ``STATUS`` through
+its own two-stage synchronizer, so bits that change at one ``clk`` edge can
+appear one ``ring_clk`` cycle apart. ``STATUS`` bit 1 is therefore high at
+most one ``ring_clk`` cycle after bit 0 has cleared for a taken start, and
+bit 2 is high at most one cycle after bit 1 has fallen. The result bits are
+stable whenever bit 2 reads high. Bits 3 and 7:4 cover the top's spill SRAMs.
+Each bank's result is read from its own node, and a spill BIST leaves the
+banks' registers as they are.
 
 7.3 Bank registers (node k+1)
 -----------------------------
@@ -680,6 +718,9 @@ synchronizers and are stable while they are read.
 8 Memory BIST
 =============
 
+8.1 Whole block
+---------------
+
 A write of 1 to the top's ``BIST_CTRL`` starts the BIST of the whole block.
 The top then closes every request, fill and spill port, waits until its port
 registers are empty, no grant is being made, it holds all 44 credits of every
@@ -689,6 +730,39 @@ a March C- test with a solid and a checkerboard background on each of its
 SRAMs. The check-bit SRAM is tested raw. The ports open again when every
 engine has finished. ``STATUS`` of each node then shows done and the result.
 Every node must be filled again after BIST, and every spill stack is empty.
+
+8.2 Spill SRAMs only
+--------------------
+
+The spill stacks hold nothing that outlives a ray, so their SRAMs can be
+tested while the banks go on serving. A write of 3 to the top's
+``BIST_CTRL`` starts the spill BIST, which release 1.4 adds to the routed
+release 1.3 top as an ECO. Its sequence is:
+
+#. The top closes the 16 spill ports (every ``spill_ready`` low). The
+   request and fill ports stay open.
+#. In one cycle, after every ``spill_ready`` is low, the top checks that no
+   spill command is in flight: every spill port register and skid buffer is
+   empty, and no SRAM access or response is pending. It waits until this
+   holds.
+#. The top starts its own engine, which runs the March test of section 8.1
+   on the four spill SRAMs. ``bist_start`` to the banks stays low.
+#. When the engine has finished, the top empties every spill stack, loads
+   the result into ``STATUS`` and opens the spill ports again.
+
+The March test takes 5,120 ``clk`` cycles, and the start and finish about
+ten more, so the spill ports stay closed for about 5,130 cycles plus the
+drain. Requests, broadcasts and fills go on at full rate throughout. The
+banks keep their nodes, pending tables, credits and registers, and the bank
+hash in force does not change (section 7.2). Every spill stack is empty
+afterwards, so a spill BIST is started only while no unit holds a spill
+entry that it still needs. A pushed word that waits in a stack when the
+ports close is lost, and a later pop of that unit is answered with
+``spill_rerror``.
+
+A start of either kind that arrives while a spill BIST is in progress is
+ignored (section 7.2). A whole-block start taken after a spill BIST runs as
+in section 8.1, from closing every port.
 
 9 Resets
 ========
@@ -704,15 +778,16 @@ table. Both clocks must run during a reset.
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - Clears the clk domain: pending tables, port registers, credits, spill pointers, ECC counters, BIST. Requests and spill commands in flight are dropped without an answer. Node data in the SRAMs and the hash masks are kept.
+     - Clears the clk domain: pending tables, port registers, credits, spill pointers, ECC counters, BIST. Requests and spill commands in flight are dropped without an answer. Node data in the SRAMs and the hash masks are kept. A BIST of either kind in progress is abandoned: ``STATUS`` bits 1 and 2 read zero afterwards, every spill stack is empty and the spill SRAMs hold no defined data. An abandoned whole-block BIST has overwritten part of the nodes, which must be filled again. An abandoned spill BIST leaves the nodes as they were.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
-     - Clears the ring nodes. Register values that act in the clk domain (``HASH_MASK``, ``ERR_INJECT``) and the captured ECC counts are kept.
+     - Clears the ring nodes. Register values that act in the clk domain (``HASH_MASK``, ``ERR_INJECT``) and the captured ECC counts are kept. A BIST of either kind in progress goes on to its end, and ``STATUS`` shows its result afterwards.
    * - Both together
      - both asserted for 8 ``ring_clk`` cycles at once
      - Also clears the transfer toggles, their held values, the hash masks, ``ERR_INJECT`` and the captured counts. This is the power-up reset.
 
 No port accepts a transfer while the logic behind it is in reset or in BIST.
+During a spill BIST only the spill ports are closed.
 Every ready output is low during reset and for at least six ``clk`` cycles
 after ``rst_n`` rises, so that every level is out of reset first.
 

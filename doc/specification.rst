@@ -186,8 +186,10 @@ software must keep:
   of them.
 - ``HASH_MASK`` is changed only while the block is idle, and every node is
   filled again afterwards.
-- After memory BIST every node must be filled again, and every spill stack
-  is empty.
+- After a memory BIST of the whole block every node must be filled again.
+  Every spill stack is empty after a BIST of either kind, so a spill BIST
+  is started only while no unit holds a spill entry that it still needs.
+- A BIST is started only while ``STATUS`` bit 1 of the top is low.
 
 The testbench's traffic generator asserts the first rule, and the reference
 model follows it.
@@ -423,6 +425,16 @@ The result of each level is read from its own ring node. The March test
 overwrites every node, and a background such as all zeros is a valid
 codeword that reads back without an error flag. Every node must therefore be
 filled again after BIST. Every spill stack is empty afterwards.
+
+A write of 3 to ``BIST_CTRL`` starts the spill BIST, which tests the four
+spill SRAMs alone while the banks go on serving requests and fills. Only the
+spill ports close, and the drain waits for the spill commands in flight
+alone. The banks are not started, and the transfer of such a start leaves
+the clk side's copy of ``HASH_MASK`` unchanged. Its sequence, result and
+resets are given in sections 7.2, 8.2 and 9 of the interface document.
+
+The spill BIST came in release 1.4 as a functional ECO of the routed release
+1.3 top (section 11). The bank is unchanged.
 
 6 Scan and test
 ===============
@@ -732,5 +744,58 @@ Bump pitch                                 50 um                                
 Chain balance                              5% per level, lockup latch at every crossing     floorplan check
 Scan shift                                 every chain, final netlists                      shift simulation
 Memory BIST                                passes on the final netlists                     testbench run mbist on the netlists
+Spill BIST (release 1.4)                   under full request and fill traffic, banks       patched testbench runs on the netlists
+                                           untouched, on the final netlists
 Known state after reset                    no control output unknown                        four-state simulation
 =========================================  ===============================================  ==========================================
+
+11 Release 1.4 ECO
+==================
+
+Release 1.3 is the frozen design. Its RTL, testbench, constraints and layout
+scripts stay as they are, so that make rebuilds its databases. Release 1.4
+adds the spill BIST to the routed release 1.3 top as a functional ECO. The
+bank's RTL, netlist and layout are those of release 1.3.
+
+11.1 Logic change
+-----------------
+
+The change lies in the top's ring node and BIST sequencer.
+
+- The command transfer from ``ring_clk`` to ``clk`` carries a two-bit code
+  beside the ring copy of ``HASH_MASK``: 0 for a ``HASH_MASK`` write, 1 and
+  3 for a whole-block and a spill start, 2 for a ``BIST_CTRL`` write that
+  starts nothing. The code's second bit is one more held bit of the
+  transfer, which crosses as the others do, under the same 1 ns bound and
+  read only after the synchronized toggle.
+- The clk side loads the working copy of ``HASH_MASK`` on code 0, and on
+  code 1 only when the sequencer takes the start.
+- The sequencer holds the kind of the BIST that it runs. A spill BIST
+  closes the spill ports alone, drains on the spill commands alone, starts
+  the top's engine without ``bist_start`` and finishes on the engine's done.
+- The spill ports take their own open signal. The request and fill ports
+  stay open during a spill BIST.
+
+No port is added or changed. The new flops are the code's second held bit
+on ``ring_clk`` and the sequencer's kind bit on ``clk``.
+
+11.2 ECO method
+---------------
+
+The patches in ``eco/`` apply to a copy of the release 1.3 RTL and
+testbench. The patched RTL is synthesized as the release was. The registers
+whose next state differs from the frozen synthesis are found by an
+equivalence check, and their fan-in cones are copied from the patched
+netlist into the routed release 1.3 top, down to nets that the routed top
+already drives with the same function. Gates left without a load are swept.
+New flops become scan flops on the ungated clock leaf of a flop of the same
+register (another bit of it) or module, and join the scan chain right ahead
+of that flop's successor. Neither a synchronizer's two stages nor a link
+from the ring-clock tree into the clk tree is split, so the chain rules of
+section 6 hold, and the balance of 5% is checked again on the ECO top. Only
+the new cells are placed, with every other cell locked, and only their nets
+are routed again. Timing is repaired on a database extracted as the
+sign-off extracts it, with via resistance, to the release 1.4 targets of
++12 ps of hold at FF and +20 ps at SS, and the stage fills and writes the
+GDS. The wires of M8 and M9, the ports, pins, outline, placement and clock
+tree of the release 1.3 top are kept, apart from the new flops' leaves.

@@ -31,6 +31,10 @@ TARGETS_OWN_SPEF ?=
 targets_spef = $(if $(filter $(1),$(TARGETS_OWN_SPEF)),$(TARGETS_OUT)/$(1)/$(1).spef,$(or \
     $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef),$(TARGETS_OUT)/$(1)/$(1).spef))
 
+# Levels whose own extraction gives the vias the kit's resistance, as the
+# sign-off extraction does
+TARGETS_VIA_RESISTANCE ?=
+
 # $(call targets_note,CORNER) names the stage and parasitics of each level
 targets_note = $(foreach level,nmc_bank nmc_top,$(level):$(notdir $(basename $(TARGETS_DEF_$(level)))):$(if \
     $(and $(filter-out $(TARGETS_OWN_SPEF),$(level)),$(wildcard $(BUILD)/signoff/$(level)/parasitics/$(1).spef)),signoff,$(shell sed -n 's/^parasitics *//p' \
@@ -102,6 +106,7 @@ define targets_views
 	@mkdir -p $(TARGETS_OUT)/$(1)
 	FLAT_STEP=views FLAT_LEVEL=$(1) FLAT_DEF=$(TARGETS_DEF_$(1)) FLAT_LEFS="$(TARGETS_LEFS_$(1))" \
 	    FLAT_SDC=constraints/$(1)/func.sdc FLAT_CORNER=SS FLAT_OUT=$@ \
+	    FLAT_VIA_RESISTANCE=$(if $(filter $(1),$(TARGETS_VIA_RESISTANCE)),1,0) \
 	    $(OPENROAD_RUN) scripts/flat_timing.tcl > $(@D)/views.log 2>&1 \
 	    || { grep -E '^(PASS|FAIL)' $(@D)/views.log || tail -5 $(@D)/views.log; rm -f $@; exit 1; }
 endef
@@ -209,14 +214,37 @@ targets-selftest:
 
 # The ECO stage sets the clk trim behind the top's multiplexer from the mean
 # register arrivals of the top and of each bank, read flat at SS and FF on
-# the routed top before any trim, with the top extracted afresh.
+# the routed top before any trim. Every level is read with its own
+# extraction, so the reading does not depend on whether a sign-off run of
+# the bank exists.
+# The top is extracted without via resistance because the released
+# layouts' trim came from that reading. The banks take the via resistance,
+# which makes their parasitics those of the bank's sign-off extraction.
 ARRIVALS_OUT := $(BUILD)/nmc_top/arrivals
 
-$(ARRIVALS_OUT)/arrivals.txt: $(BUILD)/nmc_top/8_final.odb $(TARGETS_DEF_nmc_bank) scripts/target_skew.tcl \
-        scripts/flat_timing.tcl
+# Everything that the reading takes, libraries as flat_timing.tcl finds them
+ARRIVALS_GROUPS := INVBUF_220122 SIMPLE_211120 AO_211120 OA_211120 SEQ_220123
+ARRIVALS_LIBS    = $(foreach corner,SS FF,$(foreach vt,R L SL,$(foreach group,$(ARRIVALS_GROUPS),$(firstword \
+    $(wildcard $(TARGETS_KIT)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)VT_$(corner)_nldm_,$(group)).lib*))))) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(TARGETS_KIT)/lib/NLDM/$(macro).lib)
+ARRIVALS_READS   = $(BUILD)/nmc_top/8_final.def $(BUILD)/nmc_bank/8_final.def $(BUILD)/nmc_bank/nmc_bank.lef \
+    $(TARGETS_LEFS_nmc_bank) $(TARGETS_KIT)/lef/fakeram7_256x32.lef \
+    $(TARGETS_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TARGETS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(TARGETS_KIT)/rcx_patterns.rules $(TARGETS_KIT)/setRC.tcl $(ARRIVALS_LIBS) \
+    $(wildcard constraints/nmc_top/*.sdc constraints/nmc_bank/*.sdc) \
+    scripts/flat_timing.tcl scripts/target_skew.tcl mk/targets.mk
+
+$(BUILD)/nmc_top/arrivals.sha: $(BUILD)/nmc_top/8_final.odb $(BUILD)/nmc_bank/8_final.odb \
+        $(BUILD)/nmc_bank/nmc_bank.lef FORCE
+	$(call content_stamp,$(ARRIVALS_READS),arrivals | own nmc_top nmc_bank | via resistance nmc_bank)
+
+$(ARRIVALS_OUT)/arrivals.txt: $(BUILD)/nmc_top/arrivals.sha
 	@rm -rf $(ARRIVALS_OUT)
-	$(MAKE) --no-print-directory -j3 TARGETS_OUT=$(ARRIVALS_OUT) TARGETS_DEF_nmc_top=$(BUILD)/nmc_top/8_final.def \
-	    TARGETS_OWN_SPEF=nmc_top $(ARRIVALS_OUT)/nmc_top/skew_SS_func.result $(ARRIVALS_OUT)/nmc_top/skew_FF_func.result
+	$(MAKE) --no-print-directory -j3 TARGETS_OUT=$(ARRIVALS_OUT) \
+	    TARGETS_DEF_nmc_top=$(BUILD)/nmc_top/8_final.def TARGETS_DEF_nmc_bank=$(BUILD)/nmc_bank/8_final.def \
+	    TARGETS_BANK_LEF=$(BUILD)/nmc_bank/nmc_bank.lef TARGETS_OWN_SPEF="nmc_top nmc_bank" \
+	    TARGETS_VIA_RESISTANCE=nmc_bank \
+	    $(ARRIVALS_OUT)/nmc_top/skew_SS_func.result $(ARRIVALS_OUT)/nmc_top/skew_FF_func.result
 	@for corner in SS FF; do \
 	    awk -v corner=$$corner '$$1 == "clock" { clock = $$2 } \
 	        clock == "clk" && $$1 ~ /^range_(top|u_bank[0-3])$$/ { sub(/^range_/, "", $$1); print "clk", corner, $$1, $$NF }' \
@@ -224,3 +252,5 @@ $(ARRIVALS_OUT)/arrivals.txt: $(BUILD)/nmc_top/8_final.odb $(TARGETS_DEF_nmc_ban
 	done > $@.new
 	@test $$(wc -l < $@.new) -eq 10 || { echo "arrivals: expected 10 means in $@.new"; cat $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
+
+.PRECIOUS: $(BUILD)/nmc_top/arrivals.sha

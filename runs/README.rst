@@ -321,4 +321,5 @@ Record                                              Contents
 `signoff_clean_05 <signoff_clean_05.rst>`_          make signoff from a clean checkout, release 1.3
 `handoff_05 <handoff_05.rst>`_                      make handoff of the release 1.3 layouts
 `release_04 <release_04.rst>`_                      Release bars of both levels, release 1.3
+`nmc_top_arrivals_01 <nmc_top_arrivals_01.rst>`_    One clk trim whatever was built first
 ==================================================  ============================================

@@ -117,6 +117,17 @@ if {$step eq "views"} {
     if {$nets > 0 && $wired > $nets / 2} {
         set method extracted
         set parasitics "extract_parasitics, rcx_patterns.rules"
+
+        # Via resistance as the sign-off extraction sets it
+        if {[setting FLAT_VIA_RESISTANCE 0]} {
+            if {[catch {source flow/lib/via_resistance.tcl} message]} {
+                puts $message
+                result FAIL via_resistance "setRC.tcl:unread" parsed
+                finish
+            }
+            append parasitics ", via resistance of setRC.tcl"
+        }
+
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $spef

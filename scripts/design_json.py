@@ -10,7 +10,7 @@ common = ["rtl/common/nmc_pkg.sv", "rtl/common/nmc_ecc_pkg.sv"] + [f for f in ls
 bank = lst("rtl/bank/*.sv")
 top = lst("rtl/top/*.sv")
 models = lst("model/sram/*.v")
-tbf = ["tb/nmc_ref_model.sv"] + [f for f in lst("tb/*.sv") if f not in ("tb/nmc_ref_model.sv","tb/nmc_tb.sv","tb/nmc_xcheck_tb.sv","tb/nmc_scan_tb.sv")] + ["tb/nmc_tb.sv"]
+tbf = ["tb/nmc_ref_model.sv"] + [f for f in lst("tb/*.sv") if f not in ("tb/nmc_ref_model.sv","tb/nmc_tb.sv","tb/nmc_xcheck_tb.sv","tb/nmc_scan_tb.sv","tb/nmc_bank_tb.sv")] + ["tb/nmc_tb.sv"]
 plus = ["+test=workload","+test=fill_rate","+test=latency","+test=merge","+test=credits","+test=fill_order",
         "+test=spill","+test=ecc","+test=ring","+test=mbist","+test=reset_clk","+test=reset_ring"]
 def clocks(shift):
@@ -28,6 +28,11 @@ bankd = dict(top="nmc_bank", files=[f for f in common if "256x32" not in f]+bank
     bench={"top":"nmc_tb","files":["rtl/common/nmc_sram_256x32.sv"]+top+tbf,"inc":[],"data":[],"seconds":40,"instance":"dut.u_bank0","plusargs":plus},
     macros=["fakeram_256x128","fakeram_256x64"], flow={"config":"flow/nmc_bank/setup.tcl","sdc":["constraints/nmc_bank/func.sdc"]}, **base)
 order=["top","files","inc","clocks","reset","more_resets","bench","spec","model","macros","platform","flow","goal","lineage"]
-for name,d in (("nmc_top",topd),("nmc_bank",bankd)):
+# Release 1.4 reads the copy that make eco-sources patches, and its own
+# runs stand in the configuration's extra bench
+eco = "build/eco/src/"
+ecod = dict(topd, files=[eco+f for f in topd["files"]], model=eco+topd["model"],
+    bench=dict(topd["bench"], files=[eco+f for f in tbf]))
+for name,d in (("nmc_top",topd),("nmc_bank",bankd),("nmc_top_eco",ecod)):
     out={k:d[k] for k in order}
     open(f"designs/{name}.json","w").write(json.dumps(out,indent=2)+"\n")

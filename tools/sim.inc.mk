@@ -80,13 +80,17 @@ bench-verilator: $(BENCH_DIR)/verilator/obj/nmc_tb
 
 # The second run leaves req_valid unknown and must fail, which shows that
 # the check can see an unknown control output.
+# XCHECK_ROOT names another copy of the sources, such as the patched one
+XCHECK_ROOT ?= .
+xcheck_log   = $(abspath $(BENCH_DIR))/xcheck
+
 xcheck:
 	@mkdir -p $(BENCH_DIR)/xcheck
-	$(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 --build-threads 1 \
-	    > $(BENCH_DIR)/xcheck/idle.log 2>&1 || { tail -20 $(BENCH_DIR)/xcheck/idle.log; exit 1; }
+	cd $(XCHECK_ROOT) && $(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 --build-threads 1 \
+	    > $(xcheck_log)/idle.log 2>&1 || { tail -20 $(xcheck_log)/idle.log; exit 1; }
 	@grep -q '^XCHECK PASS$$' $(BENCH_DIR)/xcheck/idle.log
-	@if $(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 --build-threads 1 +leave_x=req_valid \
-	    > $(BENCH_DIR)/xcheck/leave_x.log 2>&1; then \
+	@if cd $(XCHECK_ROOT) && $(SIM) sim -f tb/rtl.f tb/nmc_xcheck_tb.sv --top nmc_xcheck_tb --threads 1 \
+	    --build-threads 1 +leave_x=req_valid > $(xcheck_log)/leave_x.log 2>&1; then \
 	    echo "xcheck: an unknown req_valid went unseen"; exit 1; fi
 	@grep -q '^XCHECK FAIL$$' $(BENCH_DIR)/xcheck/leave_x.log
 	@echo "xcheck: pass (an unknown req_valid is caught)"

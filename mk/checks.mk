@@ -13,6 +13,8 @@ TOP_DEF         ?= $(BUILD)/nmc_top/5_place_detail.def
 BANK_LEF        ?= $(firstword $(wildcard $(BUILD)/nmc_bank/nmc_bank.lef) \
                    $(BUILD)/nmc_top/nmc_bank.provisional.lef)
 FLOORPLAN_ITEMS ?=
+CHECKS_DIR      ?= $(BUILD)/checks
+SCAN_LINK_TOP   ?= $(BUILD)/nmc_top/nmc_top.v
 
 # $(call floorplan_check,LEVEL,DEF,LEFS,ITEMS,LOG)
 define floorplan_check
@@ -29,10 +31,10 @@ endef
 # A missing DEF is reported by the script as a failure, so it is no prerequisite
 .PHONY: check-floorplan-nmc_bank check-floorplan-nmc_top
 check-floorplan-nmc_bank:
-	$(call floorplan_check,nmc_bank,$(BANK_DEF),,$(FLOORPLAN_ITEMS),$(BUILD)/checks/floorplan_nmc_bank.log)
+	$(call floorplan_check,nmc_bank,$(BANK_DEF),,$(FLOORPLAN_ITEMS),$(CHECKS_DIR)/floorplan_nmc_bank.log)
 
 check-floorplan-nmc_top:
-	$(call floorplan_check,nmc_top,$(TOP_DEF),$(BANK_LEF),$(FLOORPLAN_ITEMS),$(BUILD)/checks/floorplan_nmc_top.log)
+	$(call floorplan_check,nmc_top,$(TOP_DEF),$(BANK_LEF),$(FLOORPLAN_ITEMS),$(CHECKS_DIR)/floorplan_nmc_top.log)
 
 # -----------------------------------------------------------------------------
 # Scan links
@@ -42,10 +44,10 @@ check-floorplan-nmc_top:
 # failure, and a rule would rebuild the layouts
 .PHONY: scan-link-proof
 scan-link-proof:
-	@mkdir -p $(BUILD)/checks
-	@log=$(BUILD)/checks/scan_link.log; \
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/scan_link.log; \
 	python3 $(SCAN_LINK_PROOF) --bank $(BUILD)/nmc_bank/nmc_bank.v \
-	    --top $(BUILD)/nmc_top/nmc_top.v > $$log 2>&1; status=$$?; \
+	    --top $(SCAN_LINK_TOP) > $$log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) ' $$log || tail -5 $$log; \
 	[ $$status -eq 0 ] && grep -q '^PASS ' $$log && ! grep -q '^FAIL ' $$log
 

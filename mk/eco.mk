@@ -75,3 +75,29 @@ $(BUILD)/nmc_top_eco/final.png: $(BUILD)/nmc_top_eco/2_repair.odb flow/lib/pictu
 .PHONY: eco-nmc_top gds-nmc_top_eco
 eco-nmc_top: $(BUILD)/nmc_top_eco/2_repair.odb $(BUILD)/nmc_top_eco/final.png
 gds-nmc_top_eco: $(BUILD)/nmc_top_eco/nmc_top.gds
+
+# -----------------------------------------------------------------------------
+# Own checks of the ECO top
+# -----------------------------------------------------------------------------
+
+# The release's own checks, read on the ECO top and the patched sources,
+# each in a folder of its own; flat timing takes the parasitics of the
+# ECO's sign-off run where it exists
+ECO_CHECK_VARS = TOP_DEF=$(BUILD)/nmc_top_eco/2_repair.def CHECKS_DIR=$(BUILD)/checks_eco \
+    TARGETS_OUT=$(BUILD)/targets_eco TARGETS_DEF_nmc_top=$(BUILD)/nmc_top_eco/2_repair.def \
+    TARGETS_RUN_nmc_top=nmc_top_eco \
+    SCAN_DIR=$(BUILD)/scan_eco SCAN_TOP_DEF=$(BUILD)/nmc_top_eco/2_repair.def \
+    IR_SHIFT_DIR=$(BUILD)/ir_shift_eco IR_SHIFT_TOP_DEF=$(BUILD)/nmc_top_eco/2_repair.def \
+    IR_SHIFT_VCD=$(BUILD)/scan_eco/activity/nmc_top_shift.vcd \
+    SCAN_LINK_TOP=$(BUILD)/nmc_top_eco/nmc_top.v BENCH_DIR=$(BUILD)/bench_eco XCHECK_ROOT=$(BUILD)/eco/src
+
+ECO_CHECKS := check-floorplan-nmc_top targets-nmc_top flat-timing scan-sim ir-shift xcheck scan-link-proof
+
+.PHONY: own-checks-eco
+own-checks-eco: gds-nmc_top_eco eco-sources
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO top failed:$$failed"; exit 1; fi; \
+	echo "own checks of the ECO top: all passed"

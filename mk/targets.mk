@@ -28,8 +28,11 @@ TARGETS_LEFS_nmc_top  = $(TARGETS_KIT)/lef/fakeram7_256x32.lef $(TARGETS_BANK_LE
 # the levels in TARGETS_OWN_SPEF
 # $(call targets_spef,LEVEL,CORNER)
 TARGETS_OWN_SPEF ?=
+# The sign-off run whose parasitics stand for a level's
+TARGETS_RUN_nmc_bank ?= nmc_bank
+TARGETS_RUN_nmc_top  ?= nmc_top
 targets_spef = $(if $(filter $(1),$(TARGETS_OWN_SPEF)),$(TARGETS_OUT)/$(1)/$(1).spef,$(or \
-    $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef),$(TARGETS_OUT)/$(1)/$(1).spef))
+    $(wildcard $(BUILD)/signoff/$(TARGETS_RUN_$(1))/parasitics/$(2).spef),$(TARGETS_OUT)/$(1)/$(1).spef))
 
 # Levels whose own extraction gives the vias the kit's resistance, as the
 # sign-off extraction does
@@ -37,7 +40,7 @@ TARGETS_VIA_RESISTANCE ?=
 
 # $(call targets_note,CORNER) names the stage and parasitics of each level
 targets_note = $(foreach level,nmc_bank nmc_top,$(level):$(notdir $(basename $(TARGETS_DEF_$(level)))):$(if \
-    $(and $(filter-out $(TARGETS_OWN_SPEF),$(level)),$(wildcard $(BUILD)/signoff/$(level)/parasitics/$(1).spef)),signoff,$(shell sed -n 's/^parasitics *//p' \
+    $(and $(filter-out $(TARGETS_OWN_SPEF),$(level)),$(wildcard $(BUILD)/signoff/$(TARGETS_RUN_$(level))/parasitics/$(1).spef)),signoff,$(shell sed -n 's/^parasitics *//p' \
     $(TARGETS_OUT)/$(level)/views.txt 2>/dev/null | cut -d' ' -f1 | tr -d ,)))
 
 # Verdicts of every step of a target, then the tally. A step that left no

@@ -2,9 +2,17 @@
 # handoff.inc.mk : laypnr steps of the hand-off views
 # =============================================================================
 
-# Final database of each level, and the view corners
+# Final database of each level, and the view corners. The top is the routed
+# release 1.3 top or its release 1.4 ECO, as HANDOFF_RELEASE selects.
+handoff_dir.nmc_bank   := $(BUILD)/nmc_bank
 handoff_final.nmc_bank := 8_final
+ifeq ($(HANDOFF_RELEASE),1.3)
+handoff_dir.nmc_top    := $(BUILD)/nmc_top
 handoff_final.nmc_top  := 9_eco
+else
+handoff_dir.nmc_top    := $(BUILD)/nmc_top_eco
+handoff_final.nmc_top  := 2_repair
+endif
 handoff_corners        := slow typical fast
 
 # -----------------------------------------------------------------------------
@@ -13,11 +21,11 @@ handoff_corners        := slow typical fast
 
 # $(call handoff_netlist_rules,LEVEL)
 define handoff_netlist_rules
-$(BUILD)/handoff/$(1)/netlist.sha: $(BUILD)/$(1)/$(handoff_final.$(1)).odb FORCE
-	$$(call content_stamp,$(BUILD)/$(1)/$(handoff_final.$(1)).odb flow/lib/handoff_netlist.tcl,netlist | $$(pnr_version))
+$(BUILD)/handoff/$(1)/netlist.sha: $(handoff_dir.$(1))/$(handoff_final.$(1)).odb FORCE
+	$$(call content_stamp,$(handoff_dir.$(1))/$(handoff_final.$(1)).odb flow/lib/handoff_netlist.tcl,netlist | $$(pnr_version))
 
 $(BUILD)/handoff/$(1)/$(1).v $(BUILD)/handoff/$(1)/$(1).phys.v &: $(BUILD)/handoff/$(1)/netlist.sha
-	LEVEL=$(1) NETLIST_DB=$(BUILD)/$(1)/$(handoff_final.$(1)).odb NETLIST_DIR=$(BUILD)/handoff/$(1) \
+	LEVEL=$(1) NETLIST_DB=$(handoff_dir.$(1))/$(handoff_final.$(1)).odb NETLIST_DIR=$(BUILD)/handoff/$(1) \
 	    $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/handoff_netlist.tcl > $(BUILD)/handoff/$(1)/netlist.log 2>&1 \
 	    || { tail -20 $(BUILD)/handoff/$(1)/netlist.log; exit 1; }
 	@grep "^netlists:" $(BUILD)/handoff/$(1)/netlist.log
@@ -32,22 +40,26 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_netlist_rules,$(level))))
 # -----------------------------------------------------------------------------
 
 # As the bank's: one session a corner from views.sdc, which leaves out the
-# port drivers, with the bank's own view of the same corner
+# port drivers, with the bank's own view of the same corner. The ECO top is
+# timed as the top it patches.
+# $(call handoff_top_views,CORNER,FOLDER,STAGE)
 define handoff_top_views
-$(BUILD)/nmc_top/views_$(1).sha: $(BUILD)/nmc_top/9_eco.odb $(BUILD)/nmc_bank/nmc_bank_$(1).lib FORCE
+$(2)/views_$(1).sha: $(2)/$(3).odb $(BUILD)/nmc_bank/nmc_bank_$(1).lib FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl flow/lib/views.tcl flow/nmc_top/setup.tcl \
 	    $$(wildcard constraints/nmc_top/*.sdc),views $(1) | $$(pnr_version))
 
-$(BUILD)/nmc_top/nmc_top_$(1).lib $(BUILD)/nmc_top/nmc_top_$(1).spef $(BUILD)/nmc_top/insertion_$(1).txt &: \
-        $(BUILD)/nmc_top/views_$(1).sha
-	LEVEL=nmc_top VIEW_CORNER=$(1) VIEW_STAGE=9_eco VIEW_DIR=$(BUILD)/nmc_top VIEW_LIBS=$(BUILD)/nmc_bank/nmc_bank_$(1).lib \
-	    $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/views.tcl > $(BUILD)/nmc_top/views_$(1).log 2>&1 \
-	    || { tail -20 $(BUILD)/nmc_top/views_$(1).log; exit 1; }
+$(2)/nmc_top_$(1).lib $(2)/nmc_top_$(1).spef $(2)/insertion_$(1).txt &: \
+        $(2)/views_$(1).sha
+	LEVEL=nmc_top VIEW_CORNER=$(1) VIEW_STAGE=$(3) VIEW_DIR=$(2) VIEW_LIBS=$(BUILD)/nmc_bank/nmc_bank_$(1).lib \
+	    $$(PNR) -threads $(THREADS) -no_init -exit flow/lib/views.tcl > $(2)/views_$(1).log 2>&1 \
+	    || { tail -20 $(2)/views_$(1).log; exit 1; }
 
-.PRECIOUS: $(BUILD)/nmc_top/views_$(1).sha
+.PRECIOUS: $(2)/views_$(1).sha
 endef
 
-$(foreach corner,$(handoff_corners),$(eval $(call handoff_top_views,$(corner))))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_top_views,$(corner),$(BUILD)/nmc_top,9_eco)))
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_top_views,$(corner),$(BUILD)/nmc_top_eco,2_repair)))
 
-.PHONY: views-nmc_top
+.PHONY: views-nmc_top views-nmc_top_eco
 views-nmc_top: $(foreach corner,$(handoff_corners),$(BUILD)/nmc_top/nmc_top_$(corner).lib)
+views-nmc_top_eco: $(foreach corner,$(handoff_corners),$(BUILD)/nmc_top_eco/nmc_top_$(corner).lib)

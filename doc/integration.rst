@@ -1092,7 +1092,14 @@ registers are given in full in the interface and register map, section 7.
 ================
 
 ``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``. They are given in the following table.
+``build/handoff/LEVEL/``. The make variable ``HANDOFF_RELEASE`` selects the
+release of the top. The default, 1.4, takes the ECO top (stage ``2_repair``
+in ``build/nmc_top_eco``) with its own sign-off run, flat timing and shift
+drop, and 1.3 takes the routed top of release 1.3 (stage ``9_eco``). The
+bank is the same in both, and the files keep the names of their level. The
+first line of ``handoff.txt`` names the release.
+
+The views are given in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,33 @@ handoff_macros.nmc_bank := fakeram_256x128 fakeram_256x64
 handoff_macros.nmc_top  := fakeram7_256x32
 handoff_clocks.nmc_bank := clk ring_clk shift_clk
 handoff_clocks.nmc_top  := clk ring_clk shift_clk_b0 shift_clk_b1 shift_clk_b2 shift_clk_b3 shift_clk_top
-handoff_stage.nmc_bank  := 8_final
-handoff_stage.nmc_top   := 9_eco
+
+# Database, sign-off run, flat timing and shift drop of each level. The bank
+# is handed off as signed off for release 1.3, and HANDOFF_RELEASE selects
+# the top (the routed release 1.3 top or its release 1.4 ECO) and the scan
+# activity that the banks' shift drop was read with.
+handoff_dir.nmc_bank      := $(BUILD)/nmc_bank
+handoff_stage.nmc_bank    := 8_final
+handoff_run.nmc_bank      := $(BUILD)/signoff/nmc_bank
+handoff_targets.nmc_bank  := $(BUILD)/targets
+
+ifeq ($(HANDOFF_RELEASE),1.3)
+handoff_dir.nmc_top       := $(BUILD)/nmc_top
+handoff_stage.nmc_top     := 9_eco
+handoff_run.nmc_top       := $(BUILD)/signoff/nmc_top
+handoff_targets.nmc_top   := $(BUILD)/targets
+handoff_ir_shift.nmc_top  := $(BUILD)/ir_shift
+handoff_ir_shift.nmc_bank := $(BUILD)/ir_shift
+else ifeq ($(HANDOFF_RELEASE),1.4)
+handoff_dir.nmc_top       := $(BUILD)/nmc_top_eco
+handoff_stage.nmc_top     := 2_repair
+handoff_run.nmc_top       := $(BUILD)/signoff/nmc_top_eco
+handoff_targets.nmc_top   := $(BUILD)/targets_eco
+handoff_ir_shift.nmc_top  := $(BUILD)/ir_shift_eco
+handoff_ir_shift.nmc_bank := $(BUILD)/ir_shift_eco
+else
+$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', and only releases 1.3 and 1.4 are handed off)
+endif
 
 # Kit LEFs of a level, then the abstracts it reads
 handoff_kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -59,8 +84,8 @@ endef
 # copy is handed off with make's -o for the final databases and for each
 # view in HANDOFF_VIEWS but the netlists, and a view missing from it fails
 # in the collect step.
-HANDOFF_VIEWS = $(BUILD)/nmc_bank/nmc_bank.gds $(BUILD)/nmc_top/nmc_top.gds $(BUILD)/nmc_bank/insertion.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/nmc_top/nmc_top_$(corner).lib) \
+HANDOFF_VIEWS = $(BUILD)/nmc_bank/nmc_bank.gds $(handoff_dir.nmc_top)/nmc_top.gds $(BUILD)/nmc_bank/insertion.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(handoff_dir.nmc_top)/nmc_top_$(corner).lib) \
     $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v) $(BUILD)/nmc_top/nmc_bank.route.lef
 
 # -----------------------------------------------------------------------------
@@ -75,19 +100,22 @@ $(HANDOFF_RESULTS)/nmc_bank.collect.result: FORCE
 	      --def $(BUILD)/nmc_bank/8_final.def --output $(HANDOFF_DIR)/nmc_bank/nmc_bank.lef \
 	  && python3 scripts/handoff_pins.py --def $(BUILD)/nmc_bank/8_final.def --level nmc_bank \
 	      --output $(HANDOFF_DIR)/nmc_bank/nmc_bank_pins.csv \
-	  && python3 scripts/handoff_collect.py level --level nmc_bank --build $(BUILD) --final 8_final \
-	      --out $(HANDOFF_DIR)/nmc_bank --modes $(HANDOFF_MODES) \
+	  && python3 scripts/handoff_collect.py level --level nmc_bank --build $(BUILD) --dir $(handoff_dir.nmc_bank) \
+	      --final $(handoff_stage.nmc_bank) --run $(handoff_run.nmc_bank) --out $(HANDOFF_DIR)/nmc_bank --modes $(HANDOFF_MODES) \
 	      --routed $(BUILD)/nmc_top/nmc_bank.route.lef --stamp $(BUILD)/nmc_top/1_floorplan.sha; \
 	} > $(@:.result=.log) 2>&1; \
 	$(call handoff_result,$(@:.result=.log))
 
+handoff_top_def = $(handoff_dir.nmc_top)/$(handoff_stage.nmc_top).def
+
 $(HANDOFF_RESULTS)/nmc_top.collect.result: FORCE
 	@mkdir -p $(@D)
-	@{ python3 scripts/nmc_top_abstract.py --def $(BUILD)/nmc_top/9_eco.def --output $(HANDOFF_DIR)/nmc_top/nmc_top.lef \
-	  && python3 scripts/handoff_pins.py --def $(BUILD)/nmc_top/9_eco.def --level nmc_top \
+	@{ python3 scripts/nmc_top_abstract.py --def $(handoff_top_def) --output $(HANDOFF_DIR)/nmc_top/nmc_top.lef \
+	  && python3 scripts/handoff_pins.py --def $(handoff_top_def) --level nmc_top \
 	      --output $(HANDOFF_DIR)/nmc_top/nmc_top_pins.csv \
-	  && python3 scripts/handoff_collect.py level --level nmc_top --build $(BUILD) --final 9_eco \
-	      --out $(HANDOFF_DIR)/nmc_top --modes $(HANDOFF_MODES) --blocks nmc_bank:4; \
+	  && python3 scripts/handoff_collect.py level --level nmc_top --build $(BUILD) --dir $(handoff_dir.nmc_top) \
+	      --final $(handoff_stage.nmc_top) --run $(handoff_run.nmc_top) --out $(HANDOFF_DIR)/nmc_top --modes $(HANDOFF_MODES) \
+	      --blocks nmc_bank:4; \
 	} > $(@:.result=.log) 2>&1; \
 	$(call handoff_result,$(@:.result=.log))
 
@@ -145,6 +173,7 @@ $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call hand
 define handoff_reports_rules
 $(HANDOFF_RESULTS)/$(1).reports.result: $(foreach session,$(handoff_sessions),$(HANDOFF_RESULTS)/$(1).timing_$(session).result) FORCE
 	@python3 scripts/handoff_reports.py --level $(1) --build $(BUILD) --out $(HANDOFF_DIR)/$(1) \
+	    --run $(handoff_run.$(1)) --targets $(handoff_targets.$(1)) --ir-shift $(handoff_ir_shift.$(1)) \
 	    --results $(HANDOFF_RESULTS) --modes $(HANDOFF_MODES) --sessions $(handoff_sessions) \
 	    $(if $(filter nmc_bank,$(1)),--places $$(IR_SHIFT_BANKS)) > $$(@:.result=.log) 2>&1; \
 	    $$(call handoff_result,$$(@:.result=.log))
@@ -166,7 +195,8 @@ handoff-reads: $(HANDOFF_STEPS:%=$(HANDOFF_RESULTS)/%.result)
 handoff: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-reads
-	@{ echo "# Hand-off of nmc_bank and nmc_top, written by make handoff (scripts/handoff_collect.py record)"; \
+	@{ echo "# Hand-off of release $(HANDOFF_RELEASE), nmc_bank and nmc_top, written by make handoff (scripts/handoff_collect.py record)"; \
+	  echo "# The top is $(notdir $(handoff_dir.nmc_top))/$(handoff_stage.nmc_top), signed off in signoff/$(notdir $(handoff_run.nmc_top))."; \
 	  echo "# Each view in handoff/LEVEL was read back once: the abstracts, netlists and pin tables by"; \
 	  echo "# OpenROAD (read_lef, read_verilog, link_design), the GDS by KLayout, the parasitics, mode"; \
 	  echo "# constraints and Liberty views by sta (read_liberty, read_verilog, link_design, read_spef,"; \

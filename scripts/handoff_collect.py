@@ -41,14 +41,19 @@ def local(path, build):
     return os.path.join(build, path[len("build/"):]) if path.startswith("build/") else path
 
 
+def recorded(path, build):
+    """A file of BUILD as the sign-off configuration names it."""
+    return "build/" + os.path.relpath(path, build)
+
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
-def signed_off(level, build, final):
+def signed_off(level, build, run_dir, final_def):
     """The sign-off run's verdict and every input it recorded, against the
     files at hand. Returns the run's inputs, or None without a run."""
-    report = os.path.join(build, "signoff", level, "report.json")
+    report = os.path.join(run_dir, "report.json")
     if not os.path.exists(report):
         verdict(False, "signed_off", f"no sign-off run of {level} ({report} missing)")
         return None
@@ -57,8 +62,7 @@ def signed_off(level, build, final):
     inputs = run.get("inputs", {})
     changed = [path for path, sha in sorted(inputs.items())
                if not os.path.exists(local(path, build)) or digest(local(path, build)) != sha]
-    final_def = f"build/{level}/{final}.def"
-    ok = run.get("verdict") == "PASS" and final_def in inputs and not changed
+    ok = run.get("verdict") == "PASS" and recorded(final_def, build) in inputs and not changed
     verdict(ok, "signed_off", f"run verdict {run.get('verdict')}, {len(inputs) - len(changed)} of {len(inputs)} "
             f"recorded inputs unchanged{', changed: ' + ' '.join(changed[:4]) if changed else ''}")
     return inputs
@@ -132,12 +136,14 @@ def sourced(path):
 
 def collect_level(args):
     level, build, out = args.level, args.build, args.out
+    folder = args.dir or os.path.join(build, level)
+    run_dir = args.run or os.path.join(build, "signoff", level)
     os.makedirs(os.path.join(out, "sdc"), exist_ok=True)
-    inputs = signed_off(level, build, args.final)
-    final_def = os.path.join(build, level, f"{args.final}.def")
+    final_def = os.path.join(folder, f"{args.final}.def")
+    inputs = signed_off(level, build, run_dir, final_def)
 
     # GDS, streamed by the flow
-    gds = os.path.join(build, level, f"{level}.gds")
+    gds = os.path.join(folder, f"{level}.gds")
     blocks = {name: int(count) for name, count in (block.split(":") for block in args.blocks)}
     if os.path.exists(gds):
         shutil.copyfile(gds, os.path.join(out, f"{level}.gds"))
@@ -146,10 +152,10 @@ def collect_level(args):
         verdict(False, "gds", f"{gds} missing")
 
     # Parasitics: the sign-off run's where it read this DEF, else the flow's
-    run_read_def = inputs is not None and inputs.get(f"build/{level}/{args.final}.def") == digest(final_def)
+    run_read_def = inputs is not None and inputs.get(recorded(final_def, build)) == digest(final_def)
     for corner, tag in TAGS.items():
-        signoff_spef = os.path.join(build, "signoff", level, "parasitics", f"{tag}.spef")
-        flow_spef = os.path.join(build, level, f"{level}_{corner}.spef")
+        signoff_spef = os.path.join(run_dir, "parasitics", f"{tag}.spef")
+        flow_spef = os.path.join(folder, f"{level}_{corner}.spef")
         source = signoff_spef if run_read_def and os.path.exists(signoff_spef) else flow_spef
         if not os.path.exists(source):
             verdict(False, "spef", f"{corner}: neither {signoff_spef} nor {flow_spef}")
@@ -160,12 +166,12 @@ def collect_level(args):
 
     # Liberty, one session a corner
     for corner in TAGS:
-        lib = os.path.join(build, level, f"{level}_{corner}.lib")
+        lib = os.path.join(folder, f"{level}_{corner}.lib")
         if not os.path.exists(lib):
             verdict(False, "liberty", f"{corner}: {lib} missing")
             continue
         shutil.copyfile(lib, os.path.join(out, f"{level}_{corner}.lib"))
-    insertion = os.path.join(build, level, "insertion.txt")
+    insertion = os.path.join(folder, "insertion.txt")
     if os.path.exists(insertion):
         shutil.copyfile(insertion, os.path.join(out, "insertion.txt"))
 
@@ -228,7 +234,9 @@ def main():
     level = commands.add_parser("level")
     level.add_argument("--level", required=True)
     level.add_argument("--build", required=True)
+    level.add_argument("--dir", help="folder of the final database, GDS and views (default BUILD/LEVEL)")
     level.add_argument("--final", required=True, help="final stage, such as 8_final")
+    level.add_argument("--run", help="folder of the sign-off run (default BUILD/signoff/LEVEL)")
     level.add_argument("--out", required=True)
     level.add_argument("--modes", nargs="+", required=True)
     level.add_argument("--blocks", nargs="*", default=[], help="hardened blocks in the GDS as NAME:COUNT")

@@ -202,13 +202,13 @@ def signoff_drop(run, out, items, limits):
 # Own checks
 # -----------------------------------------------------------------------------
 
-def flat_timing(level, build, out, modes, limits):
+def flat_timing(level, targets, out, modes, limits):
     """Flat timing of the top with the banks' netlists (make flat-timing)."""
     for corner in ("SS", "FF"):
         for mode in modes:
             name = f"flat_{corner}_{mode}"
-            result = os.path.join(build, "targets", level, f"{name}.result")
-            copy(os.path.join(build, "targets", level, f"{name}.txt"),
+            result = os.path.join(targets, level, f"{name}.result")
+            copy(os.path.join(targets, level, f"{name}.txt"),
                  os.path.join(out, "flat", f"{name}.txt"), "flat")
             if not copy(result, os.path.join(out, "flat", f"{name}.result"), "flat"):
                 continue
@@ -238,13 +238,13 @@ def flat_timing(level, build, out, modes, limits):
             quoted(result, "flat", verdicts)
 
 
-def shift_drop(level, build, out, places, limits):
+def shift_drop(level, ir_shift, out, places, limits):
     """Drop in scan shift (make ir-shift). The check scales the currents and
     its limit by 1.25, so the figure listed is its unscaled line, which
     stands against the specification's share."""
     logs = [f"{level}.log"] if not places else [f"{level}.{place}.log" for place in places]
     for log in logs:
-        source = os.path.join(build, "ir_shift", log)
+        source = os.path.join(ir_shift, log)
         if not copy(source, os.path.join(out, "ir_shift", log), "ir_shift"):
             continue
         with open(source) as handle:
@@ -313,13 +313,18 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True, help="the level's hand-off folder")
+    parser.add_argument("--run", help="folder of the sign-off run (default BUILD/signoff/LEVEL)")
+    parser.add_argument("--targets", help="folder of flat timing, with a folder per level (default BUILD/targets)")
+    parser.add_argument("--ir-shift", help="folder of the shift drop logs (default BUILD/ir_shift)")
     parser.add_argument("--results", required=True, help="folder of the hand-off sessions' results")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--sessions", nargs="+", required=True, help="hand-off timing sessions as CORNER_MODE")
     parser.add_argument("--places", nargs="*", default=[], help="instances of the level in the shift drop")
     args = parser.parse_args()
 
-    run = os.path.join(args.build, "signoff", args.level)
+    run = args.run or os.path.join(args.build, "signoff", args.level)
+    targets = args.targets or os.path.join(args.build, "targets")
+    ir_shift = args.ir_shift or os.path.join(args.build, "ir_shift")
     out = os.path.join(args.out, "reports")
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
@@ -336,8 +341,8 @@ def main():
 
     # Own checks
     if args.level == "nmc_top":
-        flat_timing(args.level, args.build, out, args.modes, limits)
-    shift_drop(args.level, args.build, out, args.places, limits)
+        flat_timing(args.level, targets, out, args.modes, limits)
+    shift_drop(args.level, ir_shift, out, args.places, limits)
 
     summary = os.path.join(out, "summary.txt")
     write_summary(summary, args.level, run, verdict)

@@ -10,9 +10,12 @@ SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_b
 # runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-nmc_bank signoff-nmc_bank-current signoff-nmc_top own-checks
-signoff: signoff-nmc_top
-	@$(MAKE) --no-print-directory own-checks
+.PHONY: signoff signoff-nmc_bank signoff-nmc_bank-current signoff-nmc_top signoff-nmc_top_eco own-checks
+signoff: signoff-nmc_top signoff-nmc_top_eco
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed release-1.3"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed release-1.4"; \
+	if [ -n "$$failed" ]; then echo "own checks failed for:$$failed"; exit 1; fi
 
 signoff-nmc_bank: gds-nmc_bank views-nmc_bank
 	signoff run signoff/nmc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -28,6 +31,11 @@ signoff-nmc_bank-current: gds-nmc_bank views-nmc_bank
 
 signoff-nmc_top: signoff-nmc_bank-current gds-nmc_top
 	signoff run signoff/nmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The release 1.4 top, patched into the routed release 1.3 top, after the
+# release 1.3 run, whose databases are its start
+signoff-nmc_top_eco: signoff-nmc_bank-current gds-nmc_top gds-nmc_top_eco eco-sources | signoff-nmc_top
+	signoff run signoff/nmc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and a miss fails the target at the end, whether or
 # not it stands in signoff/pending

@@ -62,8 +62,17 @@ gds   = "build/nmc_top_eco/nmc_top.gds"
 start  = "build/nmc_top/9_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = []
-reason = "the spill BIST of release 1.4, patched into the routed release 1.3 top by make eco-nmc_top"
+# The two registers that the change adds join the clock tree at their
+# neighbours' leaf buffers. The twelve cells removed drove only gates of
+# the old cones of the changed points, which the patch replaced, and were
+# swept as dead gates. No start cell was moved.
+except = [
+    "u_bist.spill_q$_SDFFE_PP0P_", "u_ring.u_command.held_data[17]$_DFFE_PP_",
+    "_29498_", "_29499_", "_30815_", "load_slew9459",
+    "rebuffer1186", "rebuffer3954", "rebuffer3958", "rebuffer3960",
+    "rebuffer3973", "rebuffer4681", "rebuffer4710", "rebuffer4719",
+]
+reason = "the spill BIST of release 1.4 adds two registers (spill BIST kind, command code bit 17) to the clock tree, and the patch sweeps twelve gates left without a load when the cones of the changed points were replaced"
 
 # -----------------------------------------------------------------------------
 # Release 1.4 runs

@@ -9,6 +9,9 @@ ECO_LAYOUT   := LEVEL=nmc_top_eco $(PNR) -threads $(THREADS) -no_init -exit
 ECO_FLOW     := flow/lib/common.tcl flow/nmc_top/setup.tcl flow/nmc_top_eco/setup.tcl
 ECO_WALL     ?= 1800
 
+# Repair reads OpenROAD's extraction, so its version is part of the stamp
+rcx_version = $(shell openroad -version 2>/dev/null | head -1)
+
 # Libraries of the equivalence runs: the cells, the spill SRAM and the bank's
 # slow view, whose pins stand for the bank
 eco_equiv_libraries = $(equiv_libraries) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
@@ -77,8 +80,8 @@ $(ECO_TOP)/start.v: $(BUILD)/nmc_top/9_eco.odb flow/lib/write_netlist.tcl
 # $(call eco_stage,STAGE,INPUTS,SCRIPT)
 define eco_stage
 $(ECO_TOP)/$(1).sha: $(2) FORCE
-	$$(call content_stamp,$$(filter-out FORCE,$$^) $(ECO_FLOW) $(3) flow/lib/via_resistance.tcl \
-	    $$(wildcard constraints/nmc_top/*.sdc),$(1) | $(THREADS) | $$(pnr_version))
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $(ECO_FLOW) $(3) flow/lib/via_resistance.tcl flow/lib/extract_rcx.tcl \
+	    $$(wildcard constraints/nmc_top/*.sdc),$(1) | $(THREADS) | $$(pnr_version) | $$(rcx_version))
 
 $(ECO_TOP)/$(1).odb: $(ECO_TOP)/$(1).sha
 	$$(ECO_LAYOUT) $(3) > $(ECO_TOP)/$(1).log 2>&1 || { tail -20 $(ECO_TOP)/$(1).log; exit 1; }
@@ -121,3 +124,28 @@ eco-equiv: $(ECO_TOP)/2_repair.odb $(ECO_SYNTH)/synth.v scripts/eco_points.py
 	cd $(realpath $(BUILD))/nmc_top_eco/equiv && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -2 run.log; echo "equivalence of the ECO top with the patched synthesis: exit $$status"; \
 	    exit $$status
+
+# -----------------------------------------------------------------------------
+# Hold readings of three extractions
+# -----------------------------------------------------------------------------
+
+# Hold at FF on the worst hold endpoints of the ECO's sign-off run in each
+# mode, read with the router's extraction (cuts at 0 ohm and at the kit's
+# values) and with OpenROAD's, beside the sign-off's own figure
+ECO_READINGS      := $(ECO_TOP)/readings
+ECO_READING_MODES := shift func capture mbist
+
+.PHONY: eco-readings
+eco-readings: $(ECO_TOP)/2_repair.odb
+	@for mode in $(ECO_READING_MODES); do \
+	    mkdir -p $(ECO_READINGS)/$$mode; \
+	    python3 scripts/eco_readings.py endpoints --report $(BUILD)/signoff/nmc_top_eco/timing/$$mode/FF/hold.rpt \
+	        --count 10 --output $(ECO_READINGS)/$$mode/endpoints.txt || exit 1; \
+	    LEVEL=nmc_top_eco READINGS_ODB=$(ECO_TOP)/2_repair.odb READINGS_MODE=$$mode \
+	    READINGS_PINS="$$(cut -f2 $(ECO_READINGS)/$$mode/endpoints.txt)" READINGS_OUT=$(ECO_READINGS)/$$mode/readings.txt \
+	        $(PNR) -threads $(THREADS) -no_init -exit scripts/eco_readings.tcl > $(ECO_READINGS)/$$mode/readings.log 2>&1 \
+	        || { tail -5 $(ECO_READINGS)/$$mode/readings.log; exit 1; }; \
+	done
+	python3 scripts/eco_readings.py table --folder $(ECO_READINGS) --modes $(ECO_READING_MODES) \
+	    --output $(ECO_READINGS)/table.txt
+	@cat $(ECO_READINGS)/table.txt

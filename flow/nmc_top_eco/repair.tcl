@@ -40,11 +40,10 @@ proc reroute {nets} {
 # Timing on the extracted top
 # -----------------------------------------------------------------------------
 
-# The extraction takes the kit's via resistance, as the sign-off's does, so
-# that repair reads the hold that the sign-off will read. Only cells that
-# the patch or this repair added may change: every start cell is held.
-source flow/lib/via_resistance.tcl
-define_process_corner -ext_model_index 0 X
+# Parasitics come from OpenROAD's extraction of the DEF with the kit's via
+# resistance, which writes the same SPEF as the sign-off. The router's own
+# extraction read up to 6 ps more hold at FF. Only cells that the patch or
+# this repair added may change: every start cell is held.
 set spef $build_dir/reports/2_repair.spef
 
 # Floors at each corner, 2 ps above the release's targets
@@ -53,8 +52,10 @@ set hold_floor(slow) 22
 set setup_floor      27
 
 proc extract {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::spef
+    set def $::build_dir/reports/2_repair_extract.def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$::spef openroad -no_init -no_splash -exit flow/lib/extract_rcx.tcl \
+        > $::build_dir/reports/2_repair_extract.log 2>@1
     foreach scene {slow fast} {
         read_spef -corner $scene $::spef
     }

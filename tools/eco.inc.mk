@@ -149,3 +149,34 @@ eco-readings: $(ECO_TOP)/2_repair.odb
 	python3 scripts/eco_readings.py table --folder $(ECO_READINGS) --modes $(ECO_READING_MODES) \
 	    --output $(ECO_READINGS)/table.txt
 	@cat $(ECO_READINGS)/table.txt
+
+# -----------------------------------------------------------------------------
+# Testbench runs on the ECO netlist
+# -----------------------------------------------------------------------------
+
+# The patched testbench on the layout netlists of the ECO top and the bank,
+# four-state from an unknown start and without cell delays. The kit's cell
+# models cover the R cells only, so the L and SL cells take the R model of
+# the same function. ECO_GATESIM_TOP names another top netlist, such as the
+# release 1.3 one, on which the spill runs must fail.
+ECO_GATESIM       := $(BUILD)/eco/gatesim
+ECO_GATESIM_TOP   ?= $(ECO_TOP)/nmc_top.v
+ECO_GATESIM_TESTS ?= spill_bist spill_hash spill_start spill_reset mbist workload reset_clk reset_ring
+
+.PHONY: eco-gatesim
+eco-gatesim: eco-sources
+	@mkdir -p $(ECO_GATESIM)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(ECO_GATESIM_TOP) > $(ECO_GATESIM)/nmc_top.sim.v
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(BUILD)/nmc_bank/nmc_bank.v > $(ECO_GATESIM)/nmc_bank.sim.v
+	@failed=""; for test in $(ECO_GATESIM_TESTS); do \
+	    $(SIM) sim -nospecify --top nmc_tb --seed $(BENCH_SEED) --threads 4 --build-threads 4 \
+	        $(scan_models) $(ECO_GATESIM)/nmc_bank.sim.v $(ECO_GATESIM)/nmc_top.sim.v \
+	        $(addprefix $(ECO_SRC)/tb/,nmc_ref_model.sv nmc_ring_agent.sv nmc_tb.sv) \
+	        +test=$$test +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(ECO_GATESIM)/$$test.log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $(ECO_GATESIM)/$$test.log; then \
+	        echo "$$test: pass on $(notdir $(ECO_GATESIM_TOP)) $$(grep -m1 "^INFO $$test seed" $(ECO_GATESIM)/$$test.log | cut -d: -f2)"; \
+	    else \
+	        echo "$$test: FAIL"; grep -m3 '^ERROR' $(ECO_GATESIM)/$$test.log | sed 's/^/    /'; failed="$$failed $$test"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO netlist runs failed:$$failed"; exit 1; fi

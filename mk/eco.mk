@@ -91,7 +91,8 @@ ECO_CHECK_VARS = TOP_DEF=$(BUILD)/nmc_top_eco/2_repair.def CHECKS_DIR=$(BUILD)/c
     IR_SHIFT_VCD=$(BUILD)/scan_eco/activity/nmc_top_shift.vcd \
     SCAN_LINK_TOP=$(BUILD)/nmc_top_eco/nmc_top.v BENCH_DIR=$(BUILD)/bench_eco XCHECK_ROOT=$(BUILD)/eco/src
 
-ECO_CHECKS := check-floorplan-nmc_top targets-nmc_top flat-timing scan-sim ir-shift xcheck scan-link-proof eco-equiv
+ECO_CHECKS := check-floorplan-nmc_top targets-nmc_top flat-timing scan-sim ir-shift xcheck scan-link-proof eco-equiv \
+              eco-gatesim
 
 .PHONY: own-checks-eco
 own-checks-eco: gds-nmc_top_eco eco-sources

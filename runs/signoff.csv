@@ -33,3 +33,21 @@ nmc_top,setup_slack_ns,0.030397
 nmc_top,synth_cells,18376
 nmc_top,timed_endpoints,61364
 nmc_top,wire_length_um,525684
+nmc_top_eco,bench_fills_per_kcycle,1000
+nmc_top_eco,bench_nodes_per_kcycle,4000
+nmc_top_eco,bench_pop_latency_cycles,3
+nmc_top_eco,bench_request_latency_cycles,8
+nmc_top_eco,cell_area_um2,4317.59
+nmc_top_eco,core_area_um2,126026
+nmc_top_eco,die_area_um2,126332
+nmc_top_eco,eco_cells_changed,159
+nmc_top_eco,excepted_endpoints,6480
+nmc_top_eco,exceptions,24
+nmc_top_eco,hold_slack_ns,0.014442
+nmc_top_eco,max_delays_ns,1
+nmc_top_eco,period_ns,1
+nmc_top_eco,power_mw,149.817
+nmc_top_eco,setup_slack_ns,0.029215
+nmc_top_eco,synth_cells,18264
+nmc_top_eco,timed_endpoints,61380
+nmc_top_eco,wire_length_um,534006

@@ -16,8 +16,8 @@ changed sections of the specification (clock structure, port registers,
 chain order and hold plan), worked budgets at SS and FF, the sign-off's
 window for port registers and shift hold across the stagger through the
 plan for release 1.3 before its clock stage was changed, and gave rows DR15
-to DR20. A fourth, by one engineer given only the requirements, the change
-request for the spill BIST of release 1.4 and the changed sections of the
+to DR20. A fourth review, with only the requirements, the change request for the
+spill BIST of release 1.4 and the changed sections of the
 specification and the interface document, worked the spill BIST under full
 traffic, its drain, ``HASH_MASK``, each reset alone in mid-BIST, the start
 rules and the new flops in shift and capture through the plan before the
@@ -270,7 +270,7 @@ The findings are listed in the following table.
        ``HASH_MASK`` transfer and on a whole-block start that the sequencer
        takes (interface document 7.2, specification 11.1).
      - patched testbench run spill_hash
-     - open
+     - passed: spill_hash on the patched RTL (sign-off bench) and on the ECO netlist (make eco-gatesim), run spill_eco_02
    * - DR22
      - Three rules decide whether a start is ignored (written while busy,
        arriving while busy, ``STATUS`` bit 1 set), and they disagree near
@@ -279,7 +279,7 @@ The findings are listed in the following table.
      - One rule, decided in the clk domain. Software writes a start only while
        bit 1 is low (interface document 7.2, specification 2.6).
      - patched testbench run spill_start
-     - open
+     - passed: spill_start on the patched RTL and the ECO netlist, run spill_eco_02
    * - DR23
      - ``STATUS`` bits have no stated set and clear points, and busy, done
        and the acknowledge cross on separate synchronizers, so software can
@@ -289,7 +289,7 @@ The findings are listed in the following table.
        one ``ring_clk`` cycle between bits and when the result is stable
        (interface document 7.2).
      - patched testbench runs spill_bist and spill_start
-     - open
+     - passed: spill_bist and spill_start on the patched RTL and the ECO netlist, run spill_eco_02
    * - DR24
      - No rule protects a live ray's spill entries, which a spill BIST
        empties, and the time the spill ports stay closed is not given.
@@ -298,7 +298,7 @@ The findings are listed in the following table.
        stated, and the closed time given as about 5,130 cycles plus the drain
        (interface document 8.2, specification 2.6).
      - patched testbench run spill_bist
-     - open
+     - passed: spill_bist on the patched RTL and the ECO netlist, run spill_eco_02
    * - DR25
      - The reset table keeps node data across ``rst_n`` alone, which is false
        after an abandoned whole-block BIST.
@@ -306,7 +306,7 @@ The findings are listed in the following table.
      - The row says that an abandoned whole-block BIST leaves nodes to be
        filled again and an abandoned spill BIST leaves them as they were.
      - patched testbench run spill_reset
-     - open
+     - passed: spill_reset on the patched RTL and the ECO netlist, run spill_eco_02
    * - DR26
      - A new flop stitched next to any flop of its clock can split a
        synchronizer's stages or a ring-to-clk link, and it changes the chain
@@ -318,7 +318,7 @@ The findings are listed in the following table.
        the ECO database and the balance is checked again (specification
        11.2).
      - scan shift simulation and floorplan check on the ECO top
-     - open
+     - passed: scan shift simulation of the ECO netlists, and the floorplan check with 621 to 623 flops a top segment (0.3%), run spill_eco_02
    * - DR27
      - The plan does not say how the new flops are clocked, whether an added
        clock load moves port registers, or which hold floors the ECO's
@@ -328,7 +328,7 @@ The findings are listed in the following table.
        on a database extracted as the sign-off extracts it, to +12 ps at FF
        and +20 ps at SS (specification 11.2). Port registers are not moved.
      - ECO sign-off configuration (timing, clocks), flat skew check
-     - open
+     - passed: ECO sign-off slack and clocks, hold +14.4 ps at FF and +38.1 ps at SS, flat skew check, run spill_eco_02
    * - DR28
      - The new held bit from ``ring_clk`` to ``clk`` has no stated bound; a
        late bit read as 0 would turn a spill start into a whole-block one.
@@ -337,14 +337,14 @@ The findings are listed in the following table.
        synchronized toggle and under the same 1 ns bound (specification
        11.1).
      - ECO sign-off configuration (crossings, timing)
-     - open
+     - passed: ECO sign-off crossings and slack, run spill_eco_02
    * - DR29
      - The targets table has no row for the spill BIST under traffic or on
        the final netlists.
      - medium
      - Row added (specification 10).
      - patched testbench on the ECO netlist (gate simulation)
-     - open
+     - passed: the patched testbench on the ECO netlist (make eco-gatesim), run spill_eco_02
    * - DR30
      - ``BIST_CTRL`` bits 15:2 and the values 0 to 3 are not all defined, and
        the effect of a write of 2 on the hash is only implied.
@@ -352,4 +352,4 @@ The findings are listed in the following table.
      - Bits 15:2 are ignored, and a table gives each value of bits 1:0 with its
        effect (interface document 7.2).
      - patched testbench run spill_hash
-     - open
+     - passed: spill_hash on the patched RTL and the ECO netlist, run spill_eco_02

@@ -9,15 +9,16 @@ accelerator places one ``nmc_top`` in each of its 48 ray-tracing clusters.
 The function of every port and register is given in the Ifrane-NMC interface
 and register map and is not repeated here.
 
-This document describes release 1.3. The bank is that of release 1.2
-(run nmc_bank-13), with the same GDS, DEF and views. The top keeps the
-floorplan, outline and pins of release 1.2 and is built with the chain
-order, clk trim and hold sizing of run record nmc_top_clock_04. Both layouts
-were signed off in run record signoff_clean_05, and their hand-off is run
-record handoff_05, whose views give the figures of the timing views and
-abstracts below. Every figure that was measured on a layout names the run
-record it comes from, and a figure that was not measured on the release 1.3
-layouts says so. The corners are those of the
+This document describes release 1.4. Its bank is that of release 1.2
+(run nmc_bank-13), with the same GDS, DEF and views. Its top is the routed
+release 1.3 top with the spill BIST of section 8.2 added as a functional
+ECO (stage ``2_repair`` of ``make eco-nmc_top``, run record spill_eco_02),
+which keeps the floorplan, outline, pins, placement and clock tree of
+release 1.3 and adds no port. Release 1.3 (run records signoff_clean_05
+and handoff_05) is the frozen design that ``make`` rebuilds as the start of
+the ECO, and the figures below that were measured on it say so. Every
+figure that was measured on a layout names the run record it comes from.
+Section 11 lists what release 1.4 changed. The corners are those of the
 kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C).
 
@@ -1084,6 +1085,16 @@ both clocks running:
    ``s``. In a bank, bits 4 to 7 mark data SRAMs 0 to 3 and bit 8 the
    check-bit SRAM.
 #. Fill every node again. Every spill stack is empty afterwards.
+
+A write of 3 instead of 1 (frame 0x82, 0x03, 0x00) starts the spill BIST
+of release 1.4, which tests the four spill SRAMs alone. Only the spill
+ports close, and requests, broadcasts and fills go on at full rate. The top
+waits until no spill command is in flight, runs its engine for about 5,130
+``clk`` cycles, empties every spill stack and opens the spill ports again.
+The top's ``STATUS`` is read as above, and the banks' registers are not
+touched. A spill BIST is started only while no unit holds a spill entry
+that it still needs, since each stack is empty afterwards (interface and
+register map, section 8.2).
 
 A frame that meets a node in ring reset is dropped and gets no answer. The
 registers are given in full in the interface and register map, section 7.

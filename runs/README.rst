@@ -287,6 +287,22 @@ are named. Hold is the worst of the slow and fast corners.
      - incremental
      - not checked
 
+   * - `spill_eco_01 <spill_eco_01.rst>`_
+     - release 1.4 ECO, repair on the router's extraction; levels failed
+       without the bank's run
+     - +30.1 (sign-off)
+     - +13.7 (sign-off)
+     - 230 cells added, 12 removed
+     - incremental
+     - 0 (sign-off DRC)
+   * - `spill_eco_02 <spill_eco_02.rst>`_
+     - release 1.4 ECO, repair on OpenROAD's extraction, SIGNOFF PASS
+     - +29.2 (sign-off)
+     - +14.4 (sign-off)
+     - 147 cells added, 12 removed
+     - incremental
+     - 0 (sign-off DRC)
+
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and
 writes the reports to ``build/nmc_top/reports``. The bank's views are read from its build folder
@@ -322,4 +338,5 @@ Record                                              Contents
 `handoff_05 <handoff_05.rst>`_                      make handoff of the release 1.3 layouts
 `release_04 <release_04.rst>`_                      Release bars of both levels, release 1.3
 `nmc_top_arrivals_01 <nmc_top_arrivals_01.rst>`_    One clk trim whatever was built first
+`eco_extraction_01 <eco_extraction_01.rst>`_        ECO hold readings against sign-off
 ==================================================  ============================================

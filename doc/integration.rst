@@ -781,26 +781,33 @@ Section 9 lists the full reports.
 
    * - Figure
      - ``nmc_bank``
-     - ``nmc_top``
+     - ``nmc_top``, release 1.3
+     - ``nmc_top``, release 1.4
    * - Setup at SS, func, capture and mbist
      - +53.4 ps
      - +30.4 ps
+     - +29.2 ps
    * - Setup at SS, shift
      - +53.4 ps or more
      - +206.3 ps
+     - +211.2 ps
    * - Hold at SS, every mode
      - +38.9 ps
      - +37.8 ps
+     - +38.1 ps
    * - Hold at FF, every mode
      - +12.1 ps
      - +15.6 ps
+     - +15.6 ps, +14.4 ps in shift
    * - Flat setup at SS and hold at FF
      - part of the top's figures
      - +23.0 ps and +12.1 ps
+     - +23.3 ps and +12.1 ps
 
 The figures come from run nmc_bank-13 for the bank, which the bank's
-sign-off in run record signoff_clean_05 repeats, and from the whole runs of
-run record signoff_clean_05 for the top.
+sign-off in run record signoff_clean_05 repeats, from the whole runs of
+run record signoff_clean_05 for the release 1.3 top, and from run record
+spill_eco_02 for the release 1.4 top.
 
 6 Power grid, bumps and keep-out
 ================================
@@ -1242,3 +1249,25 @@ handoff_05.
    * - Static drop
      - The sign-off of each level and the shift-mode drop check, the top
        with a bump file written for its outline (section 6.2)
+
+11 Changes in release 1.4
+=========================
+
+Release 1.4 changes only the top, by a functional ECO of the routed release
+1.3 top (run record spill_eco_02). An integrator sees the following.
+
+- ``BIST_CTRL`` bits 1:0 = 3 start the spill BIST of section 8. No port,
+  pin, layer, outline or bump moved, and the abstract, pin table and bank
+  views are those of release 1.3.
+- Two flops were added: the spill BIST kind bit
+  (``u_bist.spill_q``) on ``clk`` and bit 17 of the held command
+  (``u_ring.u_command.held_data[17]``) on ``ring_clk``. Each joined its
+  neighbour's clock leaf and the scan chain next to a flop of its own
+  register or module, so the top's segments hold 621 to 623 flops and the
+  chain table changes accordingly.
+- 147 cells were added and 12 removed, none moved. The top's cell area
+  grew by 12.3 um2 to 4,317.6 um2 and its wire length by 1.6%.
+- The timing views, netlists, parasitics and GDS of the top are written
+  again from the ECO database by ``make handoff`` (run record handoff_06),
+  with the insertion delays. The clock tree kept its cells and places.
+

@@ -9,6 +9,10 @@ gives every port and register of the two levels, ``nmc_top`` and ``nmc_bank``,
 and the outcome wherever two requests can meet on one node, entry, stack or
 SRAM. Sizes, budgets and the floorplan are in the specification.
 
+This document describes release 1.4. Its one new function, the BIST of the
+spill SRAMs alone (``BIST_CTRL`` = 3, section 8.2), came as a functional ECO
+of the routed release 1.3 top. No port changed.
+
 1 Conventions
 =============
 

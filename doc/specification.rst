@@ -17,6 +17,11 @@ Every port and register is defined in the interface document,
 document gives the structure, sizes, timing, clocking, floorplan, power and
 targets of the implementation.
 
+This document describes release 1.4. Its one new function, the BIST of the
+spill SRAMs alone (section 2.6), came as a functional ECO of the routed
+release 1.3 top, by the method of section 11. Everything else is as in
+release 1.3.
+
 1.1 Block diagram
 -----------------
 

@@ -339,4 +339,5 @@ Record                                              Contents
 `release_04 <release_04.rst>`_                      Release bars of both levels, release 1.3
 `nmc_top_arrivals_01 <nmc_top_arrivals_01.rst>`_    One clk trim whatever was built first
 `eco_extraction_01 <eco_extraction_01.rst>`_        ECO hold readings against sign-off
+`handoff_06 <handoff_06.rst>`_                      make handoff of release 1.4
 ==================================================  ============================================

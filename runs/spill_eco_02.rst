@@ -63,8 +63,14 @@ The worst setup path at SS is now a patched one, from
 ``u_fill.bus_valid[3]`` into the BIST state register (+29.2 ps), followed
 by the release's fill inputs (+30.2 ps). The worst hold at FF in shift is
 the release path from ``u_bist.fail_mask[2]`` into its ring-clock
-synchronizer (+14.4 ps). The worst ten paths per mode and corner are in
-``runs/paths/spill_eco_02.txt``.
+synchronizer (+14.4 ps). In the release 1.3 run of signoff_clean_06 that
+path is not among the worst ten of shift at FF, whose last reads +20.9 ps.
+Its data cells and nets are those of release 1.3. Its capture flop shares
+the ``ring_clk`` leaf ``clkbuf_leaf_5__05190_`` with the new
+``u_ring.u_command.held_data[17]``, whose load delays that leaf. It is no
+patched endpoint, so the repair's floors did not bind it, and it meets the
+release 1.4 target of +12 ps. The worst ten paths per mode and corner are
+in ``runs/paths/spill_eco_02.txt``.
 
 3 Readings
 ==========

@@ -340,4 +340,6 @@ Record                                              Contents
 `nmc_top_arrivals_01 <nmc_top_arrivals_01.rst>`_    One clk trim whatever was built first
 `eco_extraction_01 <eco_extraction_01.rst>`_        ECO hold readings against sign-off
 `handoff_06 <handoff_06.rst>`_                      make handoff of release 1.4
+`signoff_clean_06 <signoff_clean_06.rst>`_          make signoff from a clean checkout, release 1.4
+`release_05 <release_05.rst>`_                      Release bars of the three configurations, 1.4
 ==================================================  ============================================

@@ -611,7 +611,10 @@ in the following table.
      - Both asserted together for 8 ``ring_clk`` cycles (80 ``clk`` cycles)
 
 Every ready output of the top is low during a reset and for at least six
-``clk`` cycles after ``rst_n`` rises. Each bank takes ``rst_n`` at its own
+``clk`` cycles after ``rst_n`` rises. A ready that no BIST holds low rises at
+the seventh ``clk`` edge after ``rst_n`` rises, counting the first edge after
+the rise as the first, or at the eighth where the reset synchronizer samples
+the rise one edge late. Each bank takes ``rst_n`` at its own
 pin and synchronizes it as the top does, so a bank's ``fill_ready`` rises
 on the third ``clk`` edge after ``rst_n`` rises, when the top's fill
 distributor leaves reset as well. Only the power-up reset clears the hash masks,

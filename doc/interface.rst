@@ -18,7 +18,8 @@ of the routed release 1.3 top. No port changed.
 
 Every functional port is synchronous to ``clk`` unless the tables say
 otherwise. A transfer takes place at a rising edge of ``clk`` at which both
-``valid`` and ``ready`` are high. Vectors pack units or banks with unit or
+``valid`` and ``ready`` are high. A valid may fall before its transfer, and
+nothing is then taken. Vectors pack units or banks with unit or
 bank 0 in the low bits, so unit ``u`` of ``req_node`` is
 ``req_node[10*u+9:10*u]``.
 
@@ -390,7 +391,8 @@ broadcast at edge 8.
      - bank
      - Correction, mask read and broadcast register
 
-``req_ready`` of a unit is low while its skid buffer is full. A unit's
+Each request port holds up to two requests, in the two slots of its skid
+buffer, and ``req_ready`` of a unit is low while both are full. A unit's
 requests are granted in order, at most one per cycle. A unit is stalled when more than four units
 address one bank in a cycle, or when that bank has no credit.
 
@@ -496,6 +498,8 @@ can be overtaken by a later request.
      - Read after the write, so it gets the new line
    * - Entry of the address issued when the fill is written
      - Closed; it is broadcast with the old line and takes no more lanes, and a later lane allocates a new entry
+   * - Lane that reaches the compare stage in the cycle at whose end the fill enters the SRAM input register, while an entry of the address is issued
+     - The issued entry is already closed to lanes in that cycle, so the lane allocates a new entry, which is read after the write and gets the new line. The node is broadcast twice, first with the old line.
    * - Two fills of one node
      - Written in port order; the later one stays
    * - Fill and read of one address in one cycle
@@ -512,7 +516,8 @@ reads there.
 Every command gets exactly one response, in command order. A push is answered
 with ``spill_rdata`` zero. A push to a full stack and a pop from an empty
 stack are answered with ``spill_rerror`` high and change nothing. An
-uncontested pop returns at edge 3. The four units of one SRAM share one access
+uncontested command, push or pop, is answered at edge 3, with or without
+``spill_rerror``. The four units of one SRAM share one access
 per cycle in round robin, so each SRAM serves one command per cycle.
 
 The outcome where spill commands meet is given in the following table.
@@ -575,7 +580,8 @@ the frame on unchanged. For a read frame it replaces bytes 1 and 2 with the
 register's value. A frame for another node, or for node 5 to 7, passes
 unchanged. Bytes after the third byte of a frame pass unchanged and are
 ignored. A register number that a node does not have reads zero and ignores
-writes.
+writes. Write-only registers (``BIST_CTRL``, ``CONTROL``) read zero. Bits
+that a register does not define read zero and ignore writes.
 
 A node drops every byte while its ring reset is asserted and afterwards until
 it has seen a cycle with valid low, and drives valid low during that time. A
@@ -690,9 +696,10 @@ A write to ``CONTROL`` starts a transfer whatever its data, and raises
 ``STATUS`` bit 0 until it completes. ``STATUS`` bits 3 and 8:4 read zero
 until BIST is done, and bit 3 is the OR of bits 8:4.
 
-``ERR_INJECT`` bit 0 inverts data bit 0 and bit 1 inverts data bit 1 of word
-0 of every line that the bank writes while it is set. The value 3 gives an
-uncorrectable word.
+Word ``w`` of a line is bits 64w+63 to 64w of ``fill_data`` and of a bank's
+512 bits of ``bc_data``. ``ERR_INJECT`` bit 0 inverts data bit 0 and bit 1
+inverts data bit 1 of word 0 (bits 63:0) of every line that the bank writes
+while it is set. The value 3 gives an uncorrectable word.
 
 A read of a line counts as corrected when a word was corrected and none was
 uncorrectable, and as uncorrectable when any word was. The counters count at
@@ -782,7 +789,7 @@ table. Both clocks must run during a reset.
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - Clears the clk domain: pending tables, port registers, credits, spill pointers, ECC counters, BIST. Requests and spill commands in flight are dropped without an answer. Node data in the SRAMs and the hash masks are kept. A BIST of either kind in progress is abandoned: ``STATUS`` bits 1 and 2 read zero afterwards, every spill stack is empty and the spill SRAMs hold no defined data. An abandoned whole-block BIST has overwritten part of the nodes, which must be filled again. An abandoned spill BIST leaves the nodes as they were.
+     - Clears the clk domain: pending tables, port registers, credits, spill pointers, ECC counters, BIST. Requests and spill commands in flight are dropped without an answer. Fills transferred from the last ``clk`` edge before ``rst_n`` falls until ``fill_ready`` falls are dropped, and earlier fills are written. The fill of that last edge is written instead where the bank's reset synchronizer samples the fall one edge late. Node data in the SRAMs and the hash masks are kept. A BIST of either kind in progress is abandoned: ``STATUS`` bits 1 and 2 read zero afterwards, every spill stack is empty and the spill SRAMs hold no defined data. An abandoned whole-block BIST has overwritten part of the nodes, which must be filled again. An abandoned spill BIST leaves the nodes as they were. ``rst_n`` also clears the result of a finished BIST, so ``STATUS`` bits 2 and up of every node read zero afterwards.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
      - Clears the ring nodes. Register values that act in the clk domain (``HASH_MASK``, ``ERR_INJECT``) and the captured ECC counts are kept. A BIST of either kind in progress goes on to its end, and ``STATUS`` shows its result afterwards.
@@ -793,7 +800,10 @@ table. Both clocks must run during a reset.
 No port accepts a transfer while the logic behind it is in reset or in BIST.
 During a spill BIST only the spill ports are closed.
 Every ready output is low during reset and for at least six ``clk`` cycles
-after ``rst_n`` rises, so that every level is out of reset first.
+after ``rst_n`` rises, so that every level is out of reset first. A ready
+that no BIST holds low rises at the seventh ``clk`` edge after ``rst_n``
+rises, counting the first edge after the rise as the first, or at the eighth
+where the reset synchronizer samples the rise one edge late.
 
 A reset of one domain alone clears neither a transfer between the domains nor
 the value it carries. While the ring side is in reset it keeps its request

@@ -294,8 +294,8 @@ and joins it in its broadcast cycle, so unit 0 receives version 1.
 8 Decisions
 ===========
 
-The interface document leaves the following points open. Each was fixed in
-the models as given in the table below.
+The models fix the following points as given in the table below. Where the
+RTL differs from a model, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ the models as given in the table below.
    * - Fill priority
      - No read is issued at an edge at which a fill enters the SRAM input register, whatever its address.
    * - Same-edge close and join
-     - A lane compared at the edge that closes an entry still sees it issued and joins it. Its request was accepted before the fill, so the old line is allowed.
+     - A lane compared at the edge that closes an entry still sees it issued, joins it and gets the old line. The RTL closes the entry to lanes one edge earlier, so that lane allocates a new entry and gets the new line. Its request was accepted before the fill, so the interface and register map, section 5, allows either line.
    * - Read scheduler
      - Any waiting entry, chosen freely.
    * - Credits at the top
@@ -319,7 +319,7 @@ the models as given in the table below.
    * - Unit rule
      - A unit may request a node again from the edge after its broadcast, one edge earlier than the unit can sample it.
    * - Top path
-     - One skid register per unit, so a unit's requests are granted in order. Edges 0 to 3 are plain registers.
+     - One skid register per unit, which holds one request, while the RTL holds two per port (interface and register map, section 4.2). A unit's requests are granted in order. Edges 0 to 3 are plain registers.
 
 9 Findings
 ==========
@@ -350,7 +350,8 @@ The broadcast-cycle join and the same-edge close were both reached and
 passed. The testbench cases are a lane compared at edge 8 of its node's entry
 (its bit must appear in ``bc_mask``), the next lane compared one edge later (a
 new entry and a second read), and a lane compared at the edge a fill closes
-its entry (old line).
+its entry. The model gives that lane the old line. The RTL closes the entry
+to lanes one edge earlier and gives it the new line (section 8).
 
 10 Not covered
 ==============

@@ -2,17 +2,11 @@
 # handoff.inc.mk : laypnr steps of the hand-off views
 # =============================================================================
 
-# Final database of each level, and the view corners. The top is the routed
-# release 1.3 top or its release 1.4 ECO, as HANDOFF_RELEASE selects.
+# Final database of each level, and the view corners
 handoff_dir.nmc_bank   := $(BUILD)/nmc_bank
 handoff_final.nmc_bank := 8_final
-ifeq ($(HANDOFF_RELEASE),1.3)
 handoff_dir.nmc_top    := $(BUILD)/nmc_top
 handoff_final.nmc_top  := 9_eco
-else
-handoff_dir.nmc_top    := $(BUILD)/nmc_top_eco
-handoff_final.nmc_top  := 2_repair
-endif
 handoff_corners        := slow typical fast
 
 # -----------------------------------------------------------------------------
@@ -58,8 +52,6 @@ $(2)/nmc_top_$(1).lib $(2)/nmc_top_$(1).spef $(2)/insertion_$(1).txt &: \
 endef
 
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_top_views,$(corner),$(BUILD)/nmc_top,9_eco)))
-$(foreach corner,$(handoff_corners),$(eval $(call handoff_top_views,$(corner),$(BUILD)/nmc_top_eco,2_repair)))
 
-.PHONY: views-nmc_top views-nmc_top_eco
+.PHONY: views-nmc_top
 views-nmc_top: $(foreach corner,$(handoff_corners),$(BUILD)/nmc_top/nmc_top_$(corner).lib)
-views-nmc_top_eco: $(foreach corner,$(handoff_corners),$(BUILD)/nmc_top_eco/nmc_top_$(corner).lib)

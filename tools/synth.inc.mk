@@ -13,8 +13,8 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
 
 .PRECIOUS: $(BUILD)/synth/%/inputs.sha $(BUILD)/synth/%/synth.v
 
-# Sources, constraints, script, settings and tool version
-$(BUILD)/synth/%/inputs.sha: FORCE
+# Patched sources, constraints, script, settings and tool version
+$(BUILD)/synth/%/inputs.sha: $(BUILD)/eco/src/.patched FORCE
 	$(call content_stamp,tools/synth.tcl flow/lib/design_files.tcl \
 	    $(wildcard designs/$*.json) $(call synth_files,$*) $(wildcard constraints/$*/*.sdc), \
 	    $(synth_macros.$*) | $(synth_blackbox.$*) | $(shell $(SYNTH) --version | head -1))

@@ -2,6 +2,9 @@
 # eco.inc.mk : gatesyn, eqcheck and laypnr steps of the release 1.4 ECO
 # =============================================================================
 
+# Kept outside the build, which release 1.5 lays out anew. These rules run
+# at commit 6430948, where make includes them.
+
 ECO_TOP      := $(BUILD)/nmc_top_eco
 ECO_SYNTH    := $(BUILD)/eco/synth
 ECO_POINTS   := $(BUILD)/eco/points

@@ -8,9 +8,9 @@ THREADS     ?= 8
 
 export THREADS
 
-# Release whose top make handoff takes, 1.3 or 1.4. The hand-off netlist rules
-# read it as they are parsed, so it is set ahead of the includes.
-HANDOFF_RELEASE ?= 1.4
+# Release that make handoff names. Only release 1.5 is handed off: releases
+# 1.3 and 1.4 carry the reset and register faults that 1.5 mends.
+HANDOFF_RELEASE ?= 1.5
 
 .PHONY: all
 all: signoff

@@ -1,41 +1,41 @@
 {
   "top": "nmc_top",
   "files": [
-    "rtl/common/nmc_pkg.sv",
-    "rtl/common/nmc_ecc_pkg.sv",
-    "rtl/common/nmc_cdc_command.sv",
-    "rtl/common/nmc_clock_gate.sv",
-    "rtl/common/nmc_clock_mux.sv",
-    "rtl/common/nmc_ecc_correct.sv",
-    "rtl/common/nmc_ecc_encode.sv",
-    "rtl/common/nmc_ecc_syndrome.sv",
-    "rtl/common/nmc_lockup_latch.sv",
-    "rtl/common/nmc_march.sv",
-    "rtl/common/nmc_march_check.sv",
-    "rtl/common/nmc_march_pattern.sv",
-    "rtl/common/nmc_reset_sync.sv",
-    "rtl/common/nmc_resets.sv",
-    "rtl/common/nmc_ring_node.sv",
-    "rtl/common/nmc_sram_256x128.sv",
-    "rtl/common/nmc_sram_256x32.sv",
-    "rtl/common/nmc_sram_256x64.sv",
-    "rtl/common/nmc_sync.sv",
-    "rtl/bank/nmc_bank.sv",
-    "rtl/bank/nmc_bank_array.sv",
-    "rtl/bank/nmc_bank_bist.sv",
-    "rtl/bank/nmc_bank_correct.sv",
-    "rtl/bank/nmc_bank_fill.sv",
-    "rtl/bank/nmc_bank_registers.sv",
-    "rtl/bank/nmc_bank_table.sv",
-    "rtl/top/nmc_top.sv",
-    "rtl/top/nmc_top_arbiter.sv",
-    "rtl/top/nmc_top_bist.sv",
-    "rtl/top/nmc_top_fill.sv",
-    "rtl/top/nmc_top_hash.sv",
-    "rtl/top/nmc_top_request.sv",
-    "rtl/top/nmc_top_ring.sv",
-    "rtl/top/nmc_top_skid.sv",
-    "rtl/top/nmc_top_spill.sv"
+    "build/eco/src/rtl/common/nmc_pkg.sv",
+    "build/eco/src/rtl/common/nmc_ecc_pkg.sv",
+    "build/eco/src/rtl/common/nmc_cdc_command.sv",
+    "build/eco/src/rtl/common/nmc_clock_gate.sv",
+    "build/eco/src/rtl/common/nmc_clock_mux.sv",
+    "build/eco/src/rtl/common/nmc_ecc_correct.sv",
+    "build/eco/src/rtl/common/nmc_ecc_encode.sv",
+    "build/eco/src/rtl/common/nmc_ecc_syndrome.sv",
+    "build/eco/src/rtl/common/nmc_lockup_latch.sv",
+    "build/eco/src/rtl/common/nmc_march.sv",
+    "build/eco/src/rtl/common/nmc_march_check.sv",
+    "build/eco/src/rtl/common/nmc_march_pattern.sv",
+    "build/eco/src/rtl/common/nmc_reset_sync.sv",
+    "build/eco/src/rtl/common/nmc_resets.sv",
+    "build/eco/src/rtl/common/nmc_ring_node.sv",
+    "build/eco/src/rtl/common/nmc_sram_256x128.sv",
+    "build/eco/src/rtl/common/nmc_sram_256x32.sv",
+    "build/eco/src/rtl/common/nmc_sram_256x64.sv",
+    "build/eco/src/rtl/common/nmc_sync.sv",
+    "build/eco/src/rtl/bank/nmc_bank.sv",
+    "build/eco/src/rtl/bank/nmc_bank_array.sv",
+    "build/eco/src/rtl/bank/nmc_bank_bist.sv",
+    "build/eco/src/rtl/bank/nmc_bank_correct.sv",
+    "build/eco/src/rtl/bank/nmc_bank_fill.sv",
+    "build/eco/src/rtl/bank/nmc_bank_registers.sv",
+    "build/eco/src/rtl/bank/nmc_bank_table.sv",
+    "build/eco/src/rtl/top/nmc_top.sv",
+    "build/eco/src/rtl/top/nmc_top_arbiter.sv",
+    "build/eco/src/rtl/top/nmc_top_bist.sv",
+    "build/eco/src/rtl/top/nmc_top_fill.sv",
+    "build/eco/src/rtl/top/nmc_top_hash.sv",
+    "build/eco/src/rtl/top/nmc_top_request.sv",
+    "build/eco/src/rtl/top/nmc_top_ring.sv",
+    "build/eco/src/rtl/top/nmc_top_skid.sv",
+    "build/eco/src/rtl/top/nmc_top_spill.sv"
   ],
   "inc": [],
   "clocks": [
@@ -90,9 +90,9 @@
   "bench": {
     "top": "nmc_tb",
     "files": [
-      "tb/nmc_ref_model.sv",
-      "tb/nmc_ring_agent.sv",
-      "tb/nmc_tb.sv"
+      "build/eco/src/tb/nmc_ref_model.sv",
+      "build/eco/src/tb/nmc_ring_agent.sv",
+      "build/eco/src/tb/nmc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -113,7 +113,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/nmc_ref_model.sv",
+  "model": "build/eco/src/tb/nmc_ref_model.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x128",

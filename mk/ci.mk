@@ -9,12 +9,8 @@ CI_OUT      := $(BUILD)/ci
 CI_FUNCTION_nmc_bank ?= lock,design,bench
 CI_FUNCTION_nmc_top  ?= lock,design,bench,mutants,coverage
 
-# Release 1.4 runs the patched testbench, its own runs included, on the
-# patched RTL, with mutants and coverage of the patched design
-CI_FUNCTION_nmc_top_eco ?= lock,design,bench,mutants,coverage
-
 # Each step runs even when an earlier one failed, and the tally decides
-CI_STEPS := ci-function-nmc_bank ci-function-nmc_top ci-function-nmc_top_eco ci-flow ci-equiv \
+CI_STEPS := ci-function-nmc_bank ci-function-nmc_top ci-flow ci-equiv \
             ci-early-nmc_bank ci-early-nmc_top ci-place-nmc_top ci-checks
 
 .PHONY: ci $(CI_STEPS)
@@ -36,13 +32,8 @@ ci:
 # Sign-off groups that need only the sources
 # -----------------------------------------------------------------------------
 
-$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+$(addprefix ci-function-,$(LEVELS)): ci-function-%: eco-sources
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) -j $(THREADS) --out $(CI_OUT)/$*.function
-
-.PHONY: ci-function-nmc_top_eco
-ci-function-nmc_top_eco: eco-sources
-	signoff run signoff/nmc_top_eco.toml --only $(CI_FUNCTION_nmc_top_eco) -j $(THREADS) \
-	    --out $(CI_OUT)/nmc_top_eco.function
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -19,31 +19,20 @@ handoff_macros.nmc_top  := fakeram7_256x32
 handoff_clocks.nmc_bank := clk ring_clk shift_clk
 handoff_clocks.nmc_top  := clk ring_clk shift_clk_b0 shift_clk_b1 shift_clk_b2 shift_clk_b3 shift_clk_top
 
-# Database, sign-off run, flat timing and shift drop of each level. The bank
-# is handed off as signed off for release 1.3, and HANDOFF_RELEASE selects
-# the top (the routed release 1.3 top or its release 1.4 ECO) and the scan
-# activity that the banks' shift drop was read with.
+# Database, sign-off run, flat timing and shift drop of each level
 handoff_dir.nmc_bank      := $(BUILD)/nmc_bank
 handoff_stage.nmc_bank    := 8_final
 handoff_run.nmc_bank      := $(BUILD)/signoff/nmc_bank
 handoff_targets.nmc_bank  := $(BUILD)/targets
-
-ifeq ($(HANDOFF_RELEASE),1.3)
 handoff_dir.nmc_top       := $(BUILD)/nmc_top
 handoff_stage.nmc_top     := 9_eco
 handoff_run.nmc_top       := $(BUILD)/signoff/nmc_top
 handoff_targets.nmc_top   := $(BUILD)/targets
 handoff_ir_shift.nmc_top  := $(BUILD)/ir_shift
 handoff_ir_shift.nmc_bank := $(BUILD)/ir_shift
-else ifeq ($(HANDOFF_RELEASE),1.4)
-handoff_dir.nmc_top       := $(BUILD)/nmc_top_eco
-handoff_stage.nmc_top     := 2_repair
-handoff_run.nmc_top       := $(BUILD)/signoff/nmc_top_eco
-handoff_targets.nmc_top   := $(BUILD)/targets_eco
-handoff_ir_shift.nmc_top  := $(BUILD)/ir_shift_eco
-handoff_ir_shift.nmc_bank := $(BUILD)/ir_shift_eco
-else
-$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', and only releases 1.3 and 1.4 are handed off)
+
+ifneq ($(HANDOFF_RELEASE),1.5)
+$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', and only release 1.5 is handed off)
 endif
 
 # Kit LEFs of a level, then the abstracts it reads

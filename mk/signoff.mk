@@ -3,21 +3,18 @@
 # =============================================================================
 
 SIGNOFF_CHECKS := check-floorplan-nmc_bank check-floorplan-nmc_top targets-nmc_bank targets-nmc_top \
-                  flat-timing scan-sim ir-shift xcheck scan-link-proof bumps-check-nmc_top
+                  flat-timing scan-sim ir-shift xcheck scan-link-proof bumps-check-nmc_top gatesim-extra
 
 # The bank's whole run comes first: the top's levels check reads it. Only
 # one whole run goes at a time. SIGNOFF_FLAGS=--record renews the figures in
 # runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-nmc_bank signoff-nmc_bank-current signoff-nmc_top signoff-nmc_top_eco own-checks
-signoff: signoff-nmc_top signoff-nmc_top_eco
-	@failed=""; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed release-1.3"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed release-1.4"; \
-	if [ -n "$$failed" ]; then echo "own checks failed for:$$failed"; exit 1; fi
+.PHONY: signoff signoff-nmc_bank signoff-nmc_bank-current signoff-nmc_top own-checks
+signoff: signoff-nmc_top
+	$(MAKE) --no-print-directory own-checks
 
-signoff-nmc_bank: gds-nmc_bank views-nmc_bank
+signoff-nmc_bank: gds-nmc_bank views-nmc_bank eco-sources
 	signoff run signoff/nmc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	@python3 scripts/signoff_current.py nmc_bank --build $(BUILD) --stamp
 
@@ -29,13 +26,8 @@ signoff-nmc_bank-current: gds-nmc_bank views-nmc_bank
 	    $(MAKE) --no-print-directory signoff-nmc_bank; \
 	fi
 
-signoff-nmc_top: signoff-nmc_bank-current gds-nmc_top
+signoff-nmc_top: signoff-nmc_bank-current gds-nmc_top eco-sources
 	signoff run signoff/nmc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# The release 1.4 top, patched into the routed release 1.3 top, after the
-# release 1.3 run, whose databases are its start
-signoff-nmc_top_eco: signoff-nmc_bank-current gds-nmc_top gds-nmc_top_eco eco-sources | signoff-nmc_top
-	signoff run signoff/nmc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and a miss fails the target at the end, whether or
 # not it stands in signoff/pending

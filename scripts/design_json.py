@@ -28,11 +28,12 @@ bankd = dict(top="nmc_bank", files=[f for f in common if "256x32" not in f]+bank
     bench={"top":"nmc_tb","files":["rtl/common/nmc_sram_256x32.sv"]+top+tbf,"inc":[],"data":[],"seconds":40,"instance":"dut.u_bank0","plusargs":plus},
     macros=["fakeram_256x128","fakeram_256x64"], flow={"config":"flow/nmc_bank/setup.tcl","sdc":["constraints/nmc_bank/func.sdc"]}, **base)
 order=["top","files","inc","clocks","reset","more_resets","bench","spec","model","macros","platform","flow","goal","lineage"]
-# Release 1.4 reads the copy that make eco-sources patches, and its own
-# runs stand in the configuration's extra bench
-eco = "build/eco/src/"
-ecod = dict(topd, files=[eco+f for f in topd["files"]], model=eco+topd["model"],
-    bench=dict(topd["bench"], files=[eco+f for f in tbf]))
-for name,d in (("nmc_top",topd),("nmc_bank",bankd),("nmc_top_eco",ecod)):
+# Both levels read the copy that make eco-sources patches from the frozen
+# release 1.3 sources. The release 1.4 record names the same copy.
+src = "build/eco/src/"
+def patched(d):
+    return dict(d, files=[src+f for f in d["files"]], model=src+d["model"],
+                bench=dict(d["bench"], files=[src+f for f in d["bench"]["files"]]))
+for name,d in (("nmc_top",patched(topd)),("nmc_bank",patched(bankd)),("nmc_top_eco",patched(topd))):
     out={k:d[k] for k in order}
     open(f"designs/{name}.json","w").write(json.dumps(out,indent=2)+"\n")

@@ -101,7 +101,7 @@ model = "model/sram/fakeram7_256x32.v"
 # the top, which keeps its own ports closed while a bank is in reset or BIST.
 [[extra_bench]]
 top      = "nmc_bank_tb"
-files    = ["tb/nmc_ref_model.sv", "tb/nmc_ring_agent.sv", "tb/nmc_bank_tb.sv"]
+files    = ["build/eco/src/tb/nmc_ref_model.sv", "build/eco/src/tb/nmc_ring_agent.sv", "build/eco/src/tb/nmc_bank_tb.sv"]
 plusargs = ["+test=reset", "+test=traffic", "+test=ecc", "+test=mbist"]
 
 # -----------------------------------------------------------------------------
@@ -159,6 +159,11 @@ reason = "in test modes the reset synchronizers are scan flops on the test clock
 scheme = "synchroniser"
 from   = ["u_registers.u_command.request", "u_registers.u_command.acknowledge"]
 reason = "request and acknowledge toggles of the ring to clk command transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.por_request", "u_resets.por_ack"]
+reason = "request and acknowledge of the power-up reset, which the clk domain decides and the ring side follows"
 
 [[crossing]]
 scheme = "qualified"

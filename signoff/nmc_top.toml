@@ -52,6 +52,18 @@ def   = "build/nmc_top/9_eco.def"
 gds   = "build/nmc_top/nmc_top.gds"
 
 # -----------------------------------------------------------------------------
+# Runs beyond the design bench
+# -----------------------------------------------------------------------------
+
+# The spill BIST's runs and the runs of the reset and register transfer
+# cases, in the patched testbench beside its twelve design runs
+[[extra_bench]]
+top      = "nmc_tb"
+files    = ["build/eco/src/tb/nmc_ref_model.sv", "build/eco/src/tb/nmc_ring_agent.sv", "build/eco/src/tb/nmc_tb.sv"]
+plusargs = ["+test=spill_bist", "+test=spill_hash", "+test=spill_start", "+test=spill_reset",
+            "+test=block_start_hash", "+test=inject_ring_reset", "+test=reset_overlap"]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
@@ -138,6 +150,11 @@ reason = "in test modes the reset synchronizers are scan flops on the test clock
 scheme = "synchroniser"
 from   = ["u_ring.u_command.request", "u_ring.u_command.acknowledge"]
 reason = "request and acknowledge toggles of the ring to clk command transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.por_request", "u_resets.por_ack"]
+reason = "request and acknowledge of the power-up reset, which the clk domain decides and the ring side follows"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,7 +21,12 @@ spill BIST of release 1.4 and the changed sections of the
 specification and the interface document, worked the spill BIST under full
 traffic, its drain, ``HASH_MASK``, each reset alone in mid-BIST, the start
 rules and the new flops in shift and capture through the plan before the
-RTL patch was written, and gave rows DR21 to DR30. Every fix is part of the
+RTL patch was written, and gave rows DR21 to DR30. A fifth, with only the
+requirements, the change request of release 1.5 and its changed sections of
+the specification and the interface document, worked each reset alone at
+every phase of each transfer, overlaps of the two resets from 1 to 100 ns,
+whole-block starts with resets during the drain, early ring frames and scan
+through the plan, and gave rows DR31 to DR35. Every fix is part of the
 specification and the interface document.
 
 The findings are listed in the following table.
@@ -79,11 +84,13 @@ The findings are listed in the following table.
        replays the last command, such as a BIST start, in the same way.
      - high
      - A reset of one domain alone clears no transfer and no held value. The
-       toggles, the held values and the hash masks are cleared only while
-       both resets are asserted together. The answering side follows the
-       other side's toggle while in reset (see DR11).
-     - reset_ring, reset_clk
-     - passed: reset_ring
+       toggles, the held values and both copies of each register are cleared
+       only by the power-up reset, which each level's clk domain decides and
+       its ring side follows through a request and acknowledge, so both
+       domains clear on one decision (specification 4). The answering side
+       follows the other side's toggle while in reset (see DR11).
+     - reset_ring, reset_clk, reset_overlap
+     - planned: reset_overlap
    * - DR5
      - A fill of node X is accepted at cycle 100 and written at 103. A
        request for X accepted at 101 joins an entry whose read issued at 101
@@ -268,9 +275,10 @@ The findings are listed in the following table.
      - high
      - The transfer carries a two-bit code. The working copy loads only on a
        ``HASH_MASK`` transfer and on a whole-block start that the sequencer
-       takes (interface document 7.2, specification 11.1).
-     - patched testbench run spill_hash
-     - passed: spill_hash on the patched RTL (sign-off bench) and on the ECO netlist (make eco-gatesim), run spill_eco_02
+       takes, at the bank start after the drain (interface document 7.2,
+       specification 11.1).
+     - patched testbench runs spill_hash and block_start_hash
+     - planned: block_start_hash
    * - DR22
      - Three rules decide whether a start is ignored (written while busy,
        arriving while busy, ``STATUS`` bit 1 set), and they disagree near
@@ -353,3 +361,56 @@ The findings are listed in the following table.
        effect (interface document 7.2).
      - patched testbench run spill_hash
      - passed: spill_hash on the patched RTL and the ECO netlist, run spill_eco_02
+   * - DR31
+     - ``rst_n`` alone drops a ``HASH_MASK`` transfer and ``ring_rst_n``
+       follows 1 ns after ``rst_n`` rises. The clk domain sees no overlap, so
+       each reset acts alone and ``HASH_MASK`` reads a mask that is not in
+       force, while the reset table said that both copies agree after any
+       overlap.
+     - medium
+     - The reset rules say that both copies agree afterwards except where
+       ``rst_n`` alone dropped a ``HASH_MASK`` transfer (interface document
+       7.4 and 9).
+     - testbench run reset_overlap
+     - planned: reset_overlap
+   * - DR32
+     - ``rst_n`` drops an ``ERR_INJECT`` write of 3 over 0. ``STATUS`` bit 0
+       clears when the acknowledge returns, two ``ring_clk`` cycles before
+       the ring copy takes the answered 0, and a ``CONTROL`` write in that
+       gap carries the stale 3, which then comes into force.
+     - low
+     - A bank's ``STATUS`` bit 0 stays high until the ring copy holds the
+       answered value, and writes while it is high are ignored (interface
+       document 7.4, specification 11.3).
+     - testbench run inject_ring_reset
+     - planned: inject_ring_reset
+   * - DR33
+     - ``ring_rst_n`` for 150 ns and a short ``rst_n`` inside it: the top
+       takes the power-up reset and clears ``HASH_MASK`` while the banks keep
+       lines filled under the old masks, and requests are answered with
+       other nodes' lines.
+     - low
+     - After any overlap of the two resets, requests and fills wait until
+       software has read ``HASH_MASK`` and, where it changed, written it
+       while idle and filled every node again (interface document 9).
+     - testbench run reset_overlap, which refills after each point
+     - planned: reset_overlap
+   * - DR34
+     - After a short overlap one bank's ring node is held in reset while the
+       top's is not: a frame sent at once takes effect at the top and gets
+       no answer.
+     - low
+     - Every node is out of reset 10 ``ring_clk`` cycles after both resets
+       have risen, and software sends its first frame no earlier; an earlier
+       frame can take effect ahead of a node in reset (interface document 9).
+     - none: a rule for software, which the testbench keeps
+     - open: stated, not tested
+   * - DR35
+     - A ``HASH_MASK`` write that lands during the drain of a whole-block
+       start is loaded at once, and the bank start then loads it, not the
+       copy that the start carried, which the register table did not say.
+     - low
+     - The ``BIST_CTRL`` table says that the bank start loads the carried
+       copy or a later ``HASH_MASK`` transfer (interface document 7.2).
+     - none: documentation
+     - closed: interface document 7.2

@@ -9,18 +9,17 @@ accelerator places one ``nmc_top`` in each of its 48 ray-tracing clusters.
 The function of every port and register is given in the Ifrane-NMC interface
 and register map and is not repeated here.
 
-This document describes release 1.4. Its bank is that of release 1.2
-(run nmc_bank-13), with the same GDS, DEF and views. Its top is the routed
-release 1.3 top with the spill BIST of section 8.2 added as a functional
-ECO (stage ``2_repair`` of ``make eco-nmc_top``, run record spill_eco_02),
-which keeps the floorplan, outline, pins, placement and clock tree of
-release 1.3 and adds no port. Release 1.3 (run records signoff_clean_05
-and handoff_05) is the frozen design that ``make`` rebuilds as the start of
-the ECO, and the figures below that were measured on it say so. Every
-figure that was measured on a layout names the run record it comes from.
-Section 11 lists what release 1.4 changed. The corners are those of the
-kit's libraries: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-0 C).
+This document describes release 1.5. Both levels are synthesized from the
+release 1.3 sources with the patches of releases 1.4 and 1.5 applied, and
+laid out by the flow, constraints and scripts of release 1.3, which set the
+floorplans, outlines and pin rules given below. No port changed from release
+1.3. The figures below that were measured on a layout come from the layouts
+of release 1.3 (run records signoff_clean_05 and handoff_05) unless they say
+otherwise, and each names the run record it comes from. The layouts of
+release 1.5 are a rebuild of both levels, after which these figures are
+measured again (section 10). Section 11 lists what releases 1.4 and 1.5
+changed. The corners are those of the kit's libraries: SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 1 Outlines
 ==========
@@ -585,10 +584,10 @@ parasitics are given in section 5.3.
 ========
 
 Both resets are active low and asynchronous at the ports. Each level
-synchronizes each reset into each clock domain with a two-stage synchronizer,
-and registers are reset synchronously, so both clocks must run during a
-reset. The top passes both resets straight to the banks. The resets are given
-in the following table.
+synchronizes ``rst_n`` into its clk domain and ``ring_rst_n`` into both
+domains with two-stage synchronizers, and registers are reset synchronously,
+so both clocks must run during a reset. The top passes both resets straight
+to the banks. The resets are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -617,11 +616,14 @@ the rise as the first, or at the eighth where the reset synchronizer samples
 the rise one edge late. Each bank takes ``rst_n`` at its own
 pin and synchronizes it as the top does, so a bank's ``fill_ready`` rises
 on the third ``clk`` edge after ``rst_n`` rises, when the top's fill
-distributor leaves reset as well. Only the power-up reset clears the hash masks,
-``ERR_INJECT``, the captured ECC counts and the transfers between the
-domains. The effect of each reset is given in the interface and register
-map, section 9, and the derivation of the lengths in the specification,
-section 4.
+distributor leaves reset as well. Only the power-up reset clears the hash
+masks, ``ERR_INJECT``, the captured ECC counts and the transfers between
+the domains. Each level decides it in its own clk domain, so resets that
+overlap for less than 8 ``ring_clk`` cycles act at each level either as the
+power-up reset or as each reset alone, the same in both domains, and the
+top and the banks can differ. The effect of each reset is given in the
+interface and register map, section 9, and the derivation of the lengths in
+the specification, section 4.
 
 5 Port budgets
 ==============
@@ -774,10 +776,10 @@ banks by their views, passes with them (signoff_clean_05).
 5.3 Timing results
 ------------------
 
-The sign-off slacks of the released layouts are given in the following
-table, as the worst over the modes named. They are estimates, because the
-SRAM paths are timed on the SRAMs' typical-only views with a 10% derate.
-Section 9 lists the full reports.
+The sign-off slacks of the layouts of releases 1.3 and 1.4 are given in the
+following table, as the worst over the modes named. They are estimates,
+because the SRAM paths are timed on the SRAMs' typical-only views with a 10%
+derate. Section 9 lists the full reports.
 
 .. list-table::
    :header-rows: 1
@@ -1080,8 +1082,9 @@ for BIST are given in the following table.
 the ring is whole. The start runs as follows, with both resets released and
 both clocks running:
 
-#. Send the write frame to ``BIST_CTRL``. The write also sends the ring copy
-   of ``HASH_MASK`` again.
+#. Send the write frame to ``BIST_CTRL``. The start carries the ring copy of
+   ``HASH_MASK``, which becomes the hash in force when the banks are
+   started, after the drain.
 #. Read the top's ``STATUS`` until bit 0 (transfer pending) is clear, about
    four ``ring_clk`` cycles. A write while bit 0 is set, or a start while bit
    1 (BIST busy) is set, is ignored.
@@ -1096,15 +1099,15 @@ both clocks running:
    check-bit SRAM.
 #. Fill every node again. Every spill stack is empty afterwards.
 
-A write of 3 instead of 1 (frame 0x82, 0x03, 0x00) starts the spill BIST
-of release 1.4, which tests the four spill SRAMs alone. Only the spill
-ports close, and requests, broadcasts and fills go on at full rate. The top
-waits until no spill command is in flight, runs its engine for about 5,130
-``clk`` cycles, empties every spill stack and opens the spill ports again.
-The top's ``STATUS`` is read as above, and the banks' registers are not
-touched. A spill BIST is started only while no unit holds a spill entry
-that it still needs, since each stack is empty afterwards (interface and
-register map, section 8.2).
+A write of 3 instead of 1 (frame 0x82, 0x03, 0x00) starts the spill BIST,
+which tests the four spill SRAMs alone. Only the spill ports close, and
+requests, broadcasts and fills go on at full rate. The top waits until no
+spill command is in flight, runs its engine for about 5,130 ``clk`` cycles,
+empties every spill stack and opens the spill ports again. The top's
+``STATUS`` is read as above, and the banks' registers are not touched. A
+spill BIST is started only while no unit holds a spill entry that it still
+needs, since each stack is empty afterwards (interface and register map,
+section 8.2).
 
 A frame that meets a node in ring reset is dropped and gets no answer. The
 registers are given in full in the interface and register map, section 7.
@@ -1112,13 +1115,13 @@ registers are given in full in the interface and register map, section 7.
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``. The make variable ``HANDOFF_RELEASE`` selects the
-release of the top. The default, 1.4, takes the ECO top (stage ``2_repair``
-in ``build/nmc_top_eco``) with its own sign-off run, flat timing and shift
-drop, and 1.3 takes the routed top of release 1.3 (stage ``9_eco``). The
-bank is the same in both, and the files keep the names of their level. The
-first line of ``handoff.txt`` names the release.
+``make handoff`` writes the views of release 1.5 into
+``build/handoff/LEVEL/``, from the final stage of each level (``8_final``
+of the bank, ``9_eco`` of the top) with its sign-off run, flat timing and
+shift drop. The files keep the names of their level, and the first line of
+``handoff.txt`` names the release. Releases 1.3 and 1.4 are no longer
+handed off, and ``make`` stops with an error when ``HANDOFF_RELEASE`` names
+another release than 1.5.
 
 The views are given in the following table.
 
@@ -1225,7 +1228,7 @@ The figures that are set by a layout, and must be measured again after a
 rebuild of either level, are given in the following table with what sets
 each. The present figures are those of release 1.3, from run record
 signoff_clean_05 and, for the timing views and abstracts, from run record
-handoff_05.
+handoff_05. The layouts of release 1.5 are such a rebuild of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -1253,24 +1256,60 @@ handoff_05.
      - The sign-off of each level and the shift-mode drop check, the top
        with a bump file written for its outline (section 6.2)
 
-11 Changes in release 1.4
-=========================
+11 Changes in releases 1.4 and 1.5
+==================================
 
-Release 1.4 changes only the top, by a functional ECO of the routed release
-1.3 top (run record spill_eco_02). An integrator sees the following.
+11.1 Release 1.4
+----------------
+
+Release 1.4 changed only the top, by a functional ECO of the routed release
+1.3 top (run record spill_eco_02). Its changes were the following.
 
 - ``BIST_CTRL`` bits 1:0 = 3 start the spill BIST of section 8. No port,
   pin, layer, outline or bump moved, and the abstract, pin table and bank
-  views are those of release 1.3.
+  views were those of release 1.3.
 - Two flops were added: the spill BIST kind bit
   (``u_bist.spill_q``) on ``clk`` and bit 17 of the held command
   (``u_ring.u_command.held_data[17]``) on ``ring_clk``. Each joined its
   neighbour's clock leaf and the scan chain next to a flop of its own
-  register or module, so the top's segments hold 621 to 623 flops and the
-  chain table changes accordingly.
+  register or module, so the top's segments held 621 to 623 flops.
 - 147 cells were added and 12 removed, none moved. The top's cell area
   grew by 12.3 um2 to 4,317.6 um2 and its wire length by 1.6%.
-- The timing views, netlists, parasitics and GDS of the top are written
+- The timing views, netlists, parasitics and GDS of the top were written
   again from the ECO database by ``make handoff`` (run record handoff_06),
   with the insertion delays. The clock tree kept its cells and places.
 
+The scripts and configuration of the ECO stay in the tree outside the build
+and CI, and they run at commit 6430948.
+
+11.2 Release 1.5
+----------------
+
+Release 1.5 changes the top and the bank. An integrator sees the following.
+
+- A whole-block start loads the hash in force at the bank start, after the
+  drain, so requests and fills accepted before the ports close keep the
+  hash under which they were accepted (interface and register map, section
+  7.2). A write of ``ERR_INJECT`` that a ring reset cuts changes neither
+  copy of the register (interface and register map, section 7.4).
+- Each level decides the power-up reset in its clk domain, and its ring
+  side follows. Resets that overlap for less than 8 ``ring_clk`` cycles act
+  as section 4 gives. The minimum reset lengths and the BIST steps of
+  section 8 are unchanged. Software sends its first ring frame 10
+  ``ring_clk`` cycles after both resets have risen (interface and register
+  map, section 9).
+- A bank's ``STATUS`` bit 0 stays high two ``ring_clk`` cycles longer,
+  until the answered values are in place (interface and register map,
+  section 7.4).
+- No port changed. The top gains 22 flops and loses 2, and each bank gains
+  7 and loses 2 (specification, section 11.3).
+- Both levels are synthesized and laid out anew from the patched sources
+  by the flow of release 1.3, with its floorplans, outlines, pin rules,
+  layers and bumps. Placement, clock trees, chain tables, insertion delays
+  and views come from the new layouts. No routed database of an earlier
+  release is patched.
+- ``make handoff`` hands off release 1.5 alone (section 9).
+- The testbench runs block_start_hash, inject_ring_reset and reset_overlap
+  join the four spill runs in the sign-off's bench on the RTL, and ``make
+  gatesim-extra`` runs all seven, with mbist, workload, reset_clk and
+  reset_ring, on the final netlists of both levels.

@@ -9,9 +9,12 @@ gives every port and register of the two levels, ``nmc_top`` and ``nmc_bank``,
 and the outcome wherever two requests can meet on one node, entry, stack or
 SRAM. Sizes, budgets and the floorplan are in the specification.
 
-This document describes release 1.4. Its one new function, the BIST of the
-spill SRAMs alone (``BIST_CTRL`` = 3, section 8.2), came as a functional ECO
-of the routed release 1.3 top. No port changed.
+This document describes release 1.5. Release 1.4 added the BIST of the
+spill SRAMs alone (``BIST_CTRL`` = 3, section 8.2). Release 1.5 loads the
+hash of a whole-block start after the drain (section 7.2), keeps
+``ERR_INJECT`` reading the value in force when a ring reset cuts its write
+(section 7.4) and defines resets that overlap (section 9). No port changed
+in either release.
 
 1 Conventions
 =============
@@ -583,7 +586,7 @@ ignored. A register number that a node does not have reads zero and ignores
 writes. Write-only registers (``BIST_CTRL``, ``CONTROL``) read zero. Bits
 that a register does not define read zero and ignore writes.
 
-A node drops every byte while its ring reset is asserted and afterwards until
+A node drops every byte while it is in reset (section 9) and afterwards until
 it has seen a cycle with valid low, and drives valid low during that time. A
 frame that meets a node in reset therefore never leaves the ring, and gets no
 answer.
@@ -628,8 +631,10 @@ Every write starts a transfer (section 7.4).
    * - 0 or 2
      - None
    * - 1
-     - Starts the BIST of the whole block (section 8.1) and loads the working
-       copy of ``HASH_MASK`` from the ring copy
+     - Starts the BIST of the whole block (section 8.1). At the bank start,
+       after the drain, the working copy of ``HASH_MASK`` is loaded from the
+       ring copy that the start carries, or from a later ``HASH_MASK``
+       transfer, which applies at once.
    * - 3
      - Starts the spill BIST (section 8.2). The working copy of
        ``HASH_MASK`` is left as it is.
@@ -637,11 +642,18 @@ Every write starts a transfer (section 7.4).
 The clk domain decides whether a start is taken. A start that arrives there
 while a BIST of either kind is in progress is ignored and has no effect at
 all, so software writes a start only while ``STATUS`` bit 1 is low. The
-working copy of ``HASH_MASK`` therefore changes only on a ``HASH_MASK``
-transfer or a whole-block start that is taken. A spill BIST runs under
-request traffic, and no write to ``BIST_CTRL`` during it changes the bank
-hash in force, even where the ring copy differs from the working copy after
-a reset of the clk domain alone.
+working copy of ``HASH_MASK`` therefore changes only at a ``HASH_MASK``
+transfer and at the bank start of a whole-block start that is taken. The
+ports accept requests and fills for one cycle after the clk domain takes
+the start, because their readies are registered, and everything accepted
+before they close is steered and answered under the hash in force when it
+was accepted. A reset of the clk domain during the
+drain abandons the start and its load. The working copy then keeps the hash
+in force, and ``HASH_MASK`` goes on reading the ring copy, so the two stay
+apart where they differed, as after a dropped transfer (section 7.4). A
+spill BIST runs under request traffic, and no write to ``BIST_CTRL`` during
+it changes the bank hash in force, even where the ring copy differs from
+the working copy.
 
 ``STATUS`` bits 1, 2, 3 and 7:4 show the last BIST of either kind. In the
 clk domain, busy rises and done falls at the edge that takes a start. The
@@ -715,16 +727,24 @@ domain. A write to one of them starts a transfer: the ring side holds the
 value, changes its request toggle, and the clk side takes the value when the
 synchronized toggle differs from its acknowledge, then answers with its own
 toggle. ``STATUS`` bit 0 is high from the write until the acknowledge has
-returned, about four ``ring_clk`` cycles. A write to any of these registers
-while bit 0 is high is ignored. A read of ``HASH_MASK`` returns the ring
-side's copy, which differs from the clk side's working copy only when a reset
-of the clk domain alone has dropped the transfer. A read of ``ERR_INJECT``
-returns the written value while the transfer is pending and then the value
-that the clk side returns with its acknowledge, so after a write dropped by a
-reset of the clk domain it reads the value in force, which is the old one.
-The returned value is in place two ``ring_clk`` cycles after ``STATUS`` bit 0
-clears. The BIST and capture results return through
-synchronizers and are stable while they are read.
+returned, about four ``ring_clk`` cycles, and in a bank until the answered
+values are in place, two ``ring_clk`` cycles more. A write to any of these
+registers while bit 0 is high is ignored. A read of ``HASH_MASK`` returns the ring
+side's copy. It differs from the clk side's working copy only after a reset
+of the clk domain alone has dropped a ``HASH_MASK`` transfer, and until a
+``HASH_MASK`` write, a whole-block start that completes its load or the
+power-up reset brings the two together again. A reset of the clk domain
+that abandons a whole-block start's load keeps them apart (section 7.2). A
+read of ``ERR_INJECT`` returns the written value while the transfer is
+pending and then the value that the clk side returns with its acknowledge,
+so after a write dropped by a reset of the clk domain it reads the value in
+force, which is the old one. A write that a ring reset cuts before its
+transfer starts changes neither copy, so ``ERR_INJECT`` then reads the
+value in force as well. Every ``CONTROL`` write carries the ring copy of
+``ERR_INJECT`` to the clk side, and bit 0 stays high until that copy holds
+the answered value, so a ``CONTROL`` write never brings back a value that a
+reset of the clk domain dropped. The BIST and capture results return
+through synchronizers and are stable while they are read.
 
 8 Memory BIST
 =============
@@ -736,7 +756,8 @@ A write of 1 to the top's ``BIST_CTRL`` starts the BIST of the whole block.
 The top then closes every request, fill and spill port, waits until its port
 registers are empty, no grant is being made, it holds all 44 credits of every
 bank and no fill or spill command is in flight, and then raises
-``bist_start`` to the four banks and starts its own engine. Each engine runs
+``bist_start`` to the four banks, starts its own engine and loads the
+working copy of ``HASH_MASK`` (section 7.2). Each engine runs
 a March C- test with a solid and a checkerboard background on each of its
 SRAMs. The check-bit SRAM is tested raw. The ports open again when every
 engine has finished. ``STATUS`` of each node then shows done and the result.
@@ -747,8 +768,8 @@ Every node must be filled again after BIST, and every spill stack is empty.
 
 The spill stacks hold nothing that outlives a ray, so their SRAMs can be
 tested while the banks go on serving. A write of 3 to the top's
-``BIST_CTRL`` starts the spill BIST, which release 1.4 adds to the routed
-release 1.3 top as an ECO. Its sequence is:
+``BIST_CTRL`` starts the spill BIST, which came in release 1.4. Its sequence
+is:
 
 #. The top closes the 16 spill ports (every ``spill_ready`` low). The
    request and fill ports stay open.
@@ -795,7 +816,7 @@ table. Both clocks must run during a reset.
      - Clears the ring nodes. Register values that act in the clk domain (``HASH_MASK``, ``ERR_INJECT``) and the captured ECC counts are kept. A BIST of either kind in progress goes on to its end, and ``STATUS`` shows its result afterwards.
    * - Both together
      - both asserted for 8 ``ring_clk`` cycles at once
-     - Also clears the transfer toggles, their held values, the hash masks, ``ERR_INJECT`` and the captured counts. This is the power-up reset.
+     - This is the power-up reset. It also clears the transfers between the domains, their held values, both copies of the hash masks and of ``ERR_INJECT``, and the captured counts. Resets that overlap for less than 8 ``ring_clk`` cycles act at each level either as the power-up reset or as each reset alone, the same in both domains of that level, and the top and each bank can differ.
 
 No port accepts a transfer while the logic behind it is in reset or in BIST.
 During a spill BIST only the spill ports are closed.
@@ -812,3 +833,32 @@ the clk side is in reset it follows the ring side's synchronized toggle, so a
 write whose transfer is pending when ``rst_n`` is asserted has no effect in
 the clk domain. No transfer is replayed or invented when either side leaves
 reset.
+
+Each level decides the power-up reset once, in its clk domain, at a ``clk``
+edge at which both resets are seen asserted there, and its ring side follows
+that decision through a request and acknowledge. The ring side clears its
+request toggle, its held value and its register copies while it sees the
+request. The clk side takes no command and follows the ring side's toggle
+until the request has been withdrawn and its acknowledge has fallen again.
+Whether resets act as the power-up reset or as each reset alone, no command
+is carried out that was not written and none is carried out twice. Both
+copies of each register agree afterwards, except that the two copies of
+``HASH_MASK`` differ where ``rst_n`` alone dropped a ``HASH_MASK`` transfer,
+as section 7.4 gives.
+
+A level that takes the power-up reset clears its hash masks, while the
+banks keep the lines that were filled under the old masks. After any
+overlap of the two resets, requests and fills are therefore held back until
+software has read ``HASH_MASK`` and, where it changed, written it again
+while the block is idle and filled every node again.
+
+After a short overlap the ring side of a level can see the decision only
+once its own reset has ended. Its ring node is then held in reset for three
+or four more ``ring_clk`` cycles, and a frame that meets it is dropped
+without an answer (section 7.1). When both resets are asserted together for
+8 ``ring_clk`` cycles and released together, a ring node leaves reset at
+most one ``ring_clk`` edge later than after a ring reset alone. Every node
+is out of reset 10 ``ring_clk`` cycles after both resets have risen, and
+software sends its first frame no earlier. A frame sent before can take
+effect at a node ahead of one that is still in reset and yet get no
+answer.

@@ -12,15 +12,20 @@ holds a ray-stack spill area for each unit and accepts one fill line per
 cycle from the L1. It is built in ASAP7 for a 1.0 GHz main clock, with about
 113,000 placed cells (an estimate) and 24 SRAM macros.
 
-Every port and register is defined in the interface document,
-``doc/interface.rst``, which this specification does not repeat. This
-document gives the structure, sizes, timing, clocking, floorplan, power and
-targets of the implementation.
+Every port and register is defined in the Ifrane-NMC interface and register
+map, which this specification does not repeat. This document gives the
+structure, sizes, timing, clocking, floorplan, power and targets of the
+implementation.
 
-This document describes release 1.4. Its one new function, the BIST of the
-spill SRAMs alone (section 2.6), came as a functional ECO of the routed
-release 1.3 top, by the method of section 11. Everything else is as in
-release 1.3.
+This document describes release 1.5. Release 1.4 added the BIST of the
+spill SRAMs alone (section 5.3). Release 1.5 loads the hash of a
+whole-block start only after the drain, keeps the ring copy of
+``ERR_INJECT`` equal to the value in force when a ring reset cuts its
+write, and has each level's power-up reset decided in the clk domain and
+followed by the ring side (sections 4 and 11). Both levels of release 1.5
+are synthesized and laid out from the patched sources by the flow,
+constraints and scripts of release 1.3. Everything else is as in release
+1.3.
 
 1.1 Block diagram
 -----------------
@@ -333,10 +338,11 @@ each interface's range.
 ========
 
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Both are
-active low and asynchronous at the ports. Each level synchronizes each reset
-into each domain with a two-stage synchronizer behind ``nmc_reset_sync``,
-and registers are reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Both clocks must run during a reset.
+active low and asynchronous at the ports. Each level synchronizes ``rst_n``
+into its clk domain and ``ring_rst_n`` into both domains, each with a
+two-stage synchronizer behind ``nmc_reset_sync``, and registers are reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Both
+clocks must run during a reset.
 
 The minimum lengths and the effect of each reset are given in section 9 of
 the interface document. They are derived as follows.
@@ -353,19 +359,56 @@ that was launched before. 3 + 8 edges are rounded up to 16.
 to three edges. The ring is five register stages long, so a further five
 edges clear every byte that was on the ring when the reset was asserted.
 
-Both together, 8 ``ring_clk`` cycles at once. The transfer toggles, their
-held values and the hash masks are cleared only while both resets are seen
-together inside one domain. Each reset reaches the other domain through its
-own synchronizer, which takes up to three edges of the slower ``ring_clk``,
-and one more edge clears the registers. The overlap of 8 ``ring_clk`` cycles
-(80 ``clk`` cycles) covers this with margin, and it also meets the length of
-each reset alone. The combined reset is the power-up reset.
+Both together, 8 ``ring_clk`` cycles at once. This is the power-up reset,
+and each level decides it once, in its clk domain, at a ``clk`` edge at
+which the clk domain's synchronizers show both resets asserted. That edge
+falls inside the clk domain's own reset, so the clk side clears the working
+copies of ``HASH_MASK`` and ``ERR_INJECT``, the captured ECC counts and its
+held answer while every port is closed. The decision sets a request flop,
+which crosses to ``ring_clk`` through a two-stage synchronizer. While the
+ring side sees the request, it clears its request toggle, its held command
+and its ring copies of ``HASH_MASK``, ``ERR_INJECT`` and the captured
+counts, and its ring node is held in reset. A register on ``ring_clk``
+returns the synchronized request to the clk domain through a second
+two-stage synchronizer as the acknowledge. The clk side withdraws the
+request once the acknowledge has arrived and both resets are no longer seen
+together there. From the decision until the acknowledge has fallen again,
+the clk side of the level's transfer takes no command, and its acknowledge
+toggle follows the synchronized request toggle instead of being cleared. The
+cleared request is therefore neither taken as a new command nor leaves the
+two toggles apart. Both domains clear on one decision, and no command is
+replayed or invented.
+
+The length follows from the handshake. From the start of the overlap the clk
+domain's synchronizers take up to three ``clk`` edges and the request flop
+one more. The request crosses in up to three ``ring_clk`` edges, and the
+next edge clears the ring side, about 44 ns in all. The acknowledge is back
+one ``ring_clk`` edge and three ``clk`` edges later, about 57 ns after the
+start. The overlap of 8 ``ring_clk`` cycles (80 ``clk`` cycles) covers this
+with margin, and it also meets the length of each reset alone. The request
+has then been acknowledged before both resets are released, and when they
+are released together the request falls within four ``clk`` edges. A ring
+node therefore leaves reset at most one ``ring_clk`` edge later than after a
+ring reset alone.
+
+Resets that overlap for less than 8 ``ring_clk`` cycles act at each level
+either as the power-up reset or as each reset alone, the same in both
+domains of that level. Which of the two a level takes depends on whether its
+clk domain saw both resets at one edge, so the top and the banks can differ.
+Only an overlap of 8 ``ring_clk`` cycles makes sure that every level clears
+its registers. After a short overlap the ring side can see the request only
+once its own reset has ended. Its ring node is then held in reset for three
+or four more ``ring_clk`` cycles, and a frame that meets it is dropped
+without an answer, as at any node in reset.
 
 A reset of one domain alone clears neither a transfer between the domains
 nor its value. While the ring side, which requests, is in reset it holds its
 toggle, and afterwards it stays pending until the acknowledge matches. Only
 the clk side, which answers, follows the other side's synchronized toggle
-while in reset. A ring node that leaves reset passes no byte until it has
+while in reset, so a command whose transfer is pending when ``rst_n`` is
+asserted is dropped. A register write that a ring reset cuts before its
+transfer starts changes neither copy of the register, so a read returns the
+value in force. A ring node that leaves reset passes no byte until it has
 seen a cycle with valid low, so it never starts parsing in the middle of a
 frame.
 
@@ -422,8 +465,11 @@ The start sequence is:
    port register and skid buffer is empty, no grant is being made, all 44
    credits of every bank are home and no fill or spill command is in flight.
    It waits until this holds.
-#. The top raises ``bist_start`` to the four banks for one cycle and starts
-   its own engine.
+#. The top raises ``bist_start`` to the four banks for one cycle, starts its
+   own engine and loads the working copy of ``HASH_MASK`` from the ring copy
+   that the start carried. Requests and fills taken before the ports closed
+   are thus steered and answered under the hash in force when they were
+   taken.
 #. The ports open again when every engine has finished.
 
 The result of each level is read from its own ring node. The March test
@@ -438,8 +484,7 @@ alone. The banks are not started, and the transfer of such a start leaves
 the clk side's copy of ``HASH_MASK`` unchanged. Its sequence, result and
 resets are given in sections 7.2, 8.2 and 9 of the interface document.
 
-The spill BIST came in release 1.4 as a functional ECO of the routed release
-1.3 top (section 11). The bank is unchanged.
+The spill BIST came in release 1.4 and changes only the top (section 11.1).
 
 6 Scan and test
 ===============
@@ -749,21 +794,27 @@ Bump pitch                                 50 um                                
 Chain balance                              5% per level, lockup latch at every crossing     floorplan check
 Scan shift                                 every chain, final netlists                      shift simulation
 Memory BIST                                passes on the final netlists                     testbench run mbist on the netlists
-Spill BIST (release 1.4)                   under full request and fill traffic, banks       patched testbench runs on the netlists
-                                           untouched, on the final netlists
+Spill BIST                                 under full request and fill traffic, banks       testbench runs spill_bist, spill_hash,
+                                           untouched, on the RTL and the final netlists     spill_start and spill_reset on the RTL,
+                                                                                            ``make gatesim-extra`` on the netlists
+Resets and register transfers              no command replayed or invented, both copies     testbench runs block_start_hash,
+                                           of each register agree, a whole-block start      inject_ring_reset and reset_overlap on
+                                           keeps the hash of what was taken before it,      the RTL, ``make gatesim-extra`` on the
+                                           on the RTL and the final netlists                netlists
 Known state after reset                    no control output unknown                        four-state simulation
 =========================================  ===============================================  ==========================================
 
-11 Release 1.4 ECO
-==================
+11 Releases 1.4 and 1.5
+=======================
 
-Release 1.3 is the frozen design. Its RTL, testbench, constraints and layout
-scripts stay as they are, so that make rebuilds its databases. Release 1.4
-adds the spill BIST to the routed release 1.3 top as a functional ECO. The
-bank's RTL, netlist and layout are those of release 1.3.
+Release 1.3 is the frozen design. Its RTL and testbench stay as they are,
+and the patches in ``eco/`` apply to a copy of them. Release 1.4 added the
+spill BIST to the routed release 1.3 top as a functional ECO and kept the
+bank of release 1.3. Release 1.5 changes the top and the bank, and both
+levels are synthesized and laid out anew from the patched copy.
 
-11.1 Logic change
------------------
+11.1 Logic change of release 1.4
+--------------------------------
 
 The change lies in the top's ring node and BIST sequencer.
 
@@ -773,8 +824,13 @@ The change lies in the top's ring node and BIST sequencer.
   starts nothing. The code's second bit is one more held bit of the
   transfer, which crosses as the others do, under the same 1 ns bound and
   read only after the synchronized toggle.
-- The clk side loads the working copy of ``HASH_MASK`` on code 0, and on
-  code 1 only when the sequencer takes the start.
+- The clk side loads the working copy of ``HASH_MASK`` at once on code 0. On
+  code 1 it loads it only when the sequencer takes the start, and from
+  release 1.5 on it does so at the bank start, after the drain (section
+  11.3). A reset of the clk domain during the drain abandons the start and
+  its load. The working copy then keeps the hash in force, and ``HASH_MASK``
+  goes on reading the ring copy, so the two stay apart where they differed,
+  as after a dropped transfer.
 - The sequencer holds the kind of the BIST that it runs. A spill BIST
   closes the spill ports alone, drains on the spill commands alone, starts
   the top's engine without ``bist_start`` and finishes on the engine's done.
@@ -784,8 +840,8 @@ The change lies in the top's ring node and BIST sequencer.
 No port is added or changed. The new flops are the code's second held bit
 on ``ring_clk`` and the sequencer's kind bit on ``clk``.
 
-11.2 ECO method
----------------
+11.2 ECO method of release 1.4
+------------------------------
 
 The patches in ``eco/`` apply to a copy of the release 1.3 RTL and
 testbench. The patched RTL is synthesized as the release was. The registers
@@ -804,3 +860,51 @@ sign-off extracts it, with via resistance, to the release 1.4 targets of
 +12 ps of hold at FF and +20 ps at SS, and the stage fills and writes the
 GDS. The wires of M8 and M9, the ports, pins, outline, placement and clock
 tree of the release 1.3 top are kept, apart from the new flops' leaves.
+
+The scripts and configuration of this method stay in the tree outside the
+build and CI, and they run at commit 6430948.
+
+11.3 Release 1.5
+----------------
+
+Release 1.5 changes the logic of the top and of every bank in three places.
+
+- Whole-block start. The ports take requests and fills for one more cycle
+  after the clk domain takes a start, because each port's ready is
+  registered from the sequencer's open signal. The clk side therefore
+  stores the ring copy of ``HASH_MASK`` that a taken start carries and
+  loads the working copy from it at the bank start, when the drain has
+  ended. A ``HASH_MASK`` transfer loads the working copy and the stored
+  copy at once. A reset of the clk domain during the drain abandons the
+  load (section 11.1), and a ring reset alone does not stop it.
+- ``ERR_INJECT``. The bank's ring copy takes a written value only at the
+  edge at which its transfer starts, which a ring reset blocks, so a write
+  cut by a ring reset changes neither copy. The bank's ``STATUS`` bit 0
+  stays high until the ring copy holds the answered value, two
+  ``ring_clk`` cycles after the acknowledge returns, because every
+  ``CONTROL`` write carries the ring copy and would otherwise bring back a
+  value that a reset of the clk domain had dropped.
+- Power-up reset. Each level decides it in its clk domain, and the ring
+  side follows through a request and acknowledge (section 4). The ring
+  domain's synchronizer of ``rst_n`` is removed. In the power-up reset the
+  clk side's acknowledge follows the request toggle instead of being
+  cleared.
+
+No port of either level is added or changed. The flops added and removed
+are given in the following table.
+
+============  ======================================  ================================  =====
+Level         Added                                   Removed                           Net
+============  ======================================  ================================  =====
+``nmc_top``   Power-up request and acknowledge (2),   Ring-domain synchronizer of       +20
+              their synchronizers (4), stored copy    ``rst_n`` (2)
+              of ``HASH_MASK`` (16)
+``nmc_bank``  Power-up request and acknowledge (2),   Ring-domain synchronizer of       +5
+              their synchronizers (4), delayed        ``rst_n`` (2)
+              transfer busy (1)
+============  ======================================  ================================  =====
+
+With four banks the block gains 50 flops and loses 10. Both levels of
+release 1.5 are synthesized from the patched copy and laid out by the flow,
+constraints and scripts of release 1.3, as release 1.3 was. No routed
+database of an earlier release is patched.

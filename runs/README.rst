@@ -302,6 +302,14 @@ are named. Hold is the worst of the slow and fast corners.
      - 147 cells added, 12 removed
      - incremental
      - 0 (sign-off DRC)
+   * - `nmc_top_eco_08 <nmc_top_eco_08.rst>`_
+     - release 1.5 layouts; setup repair in every round of the ECO stage,
+       and an HB1 that buffers a port kept by the hold trim
+     - +12.3 (sign-off)
+     - +15.5 (sign-off)
+     - 319.7 um2 of hold cells
+     - 1,627 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and

@@ -114,8 +114,11 @@ detailed_route -output_drc $drc_file
 #     the request heads;
 #  3. each endpoint under hold_floor gets a hold buffer, mostly scan inputs
 #     where a chain passes from one clock leaf to a later one.
-# The first round makes all three, the next two only the third on a new
-# extraction. Sign-off's own extraction read the hold of such endpoints up
+# The first round makes all three, the next two the second and third on a
+# new extraction. A hold buffer of one round can land on a port register
+# with little setup to spare (a request head behind its input hold cells
+# lost 32 ps of setup to one), and the next round's setup repair pays for
+# it by sizing the rest of the path. Sign-off's own extraction read the hold of such endpoints up
 # to 3 ps below this one's (run nmc_top_clock_04), so the floor lies 4 ps
 # above the 15 ps that the top keeps at FF.
 set repair_setup 30
@@ -166,25 +169,23 @@ foreach round {1 2 3} {
 
     global_route -start_incremental
 
-    # 1 and 2 in the first round only: later rounds add hold cells and
-    # nothing else, so that the last extraction reads what is routed
+    # 1. Hold cells sized to the routed hold, in the first round only
     set trim_touched {}
     if {$round == 1} {
-        # 1. Hold cells sized to the routed hold
         source flow/nmc_top/hold_trim.tcl
-
-        # 2. Setup repair, hold cells held
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[string match HB* [[$inst getMaster] getName]]} {
-                lappend held [$inst getName]
-            }
-        }
-        set_dont_touch [get_cells $held]
-        set_opt_config -area_per_period 20
-        repair_timing -setup -setup_margin $repair_setup -skip_last_gasp -skip_buffer_removal
-        unset_dont_touch [get_cells $held]
     }
+
+    # 2. Setup repair, hold cells held
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            lappend held [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $held]
+    set_opt_config -area_per_period 20
+    repair_timing -setup -setup_margin $repair_setup -skip_last_gasp -skip_buffer_removal
+    unset_dont_touch [get_cells $held]
 
     # 3. Hold floor
     tee -variable text -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \

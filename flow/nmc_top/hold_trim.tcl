@@ -8,7 +8,8 @@
 # two and a half times as much at SS (run record nmc_top_eco_05). Each hold
 # cell steps down one size at a time, HB4 to HB3 to HB2 to HB1, and an HB1
 # is taken out, for as long as every path through it keeps trim_hold of
-# hold at both corners; a step that leaves less is taken back. The caller
+# hold at both corners; a step that leaves less is taken back. An HB1 that
+# buffers a port stays. The caller
 # routes the touched nets again.
 #
 # Inputs: trim_hold (ps). Output: trim_touched, the nets to route again.
@@ -89,6 +90,10 @@ foreach item [trim_cells] {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+
+    # Earlier hold repair sizes some input buffers down to an HB1, and the
+    # port would lose its only buffer, which sign-off requires
+    if {[llength [$input getBTerms]]} continue
     set delay 0.0
     foreach edge {rise fall} {
         set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] \

@@ -3,36 +3,36 @@ nmc_bank,bench_fills_per_kcycle,1000
 nmc_bank,bench_nodes_per_kcycle,4000
 nmc_bank,bench_pop_latency_cycles,3
 nmc_bank,bench_request_latency_cycles,8
-nmc_bank,cell_area_um2,4398.04
+nmc_bank,cell_area_um2,4406.69
 nmc_bank,core_area_um2,19960.3
 nmc_bank,die_area_um2,19960.3
-nmc_bank,excepted_endpoints,950
+nmc_bank,excepted_endpoints,948
 nmc_bank,exceptions,14
-nmc_bank,hold_slack_ns,0.012107
+nmc_bank,hold_slack_ns,0.007981
 nmc_bank,max_delays_ns,1
 nmc_bank,period_ns,1
-nmc_bank,power_mw,31.6959
-nmc_bank,setup_slack_ns,0.053383
-nmc_bank,synth_cells,24363
-nmc_bank,timed_endpoints,39976
-nmc_bank,wire_length_um,268322
+nmc_bank,power_mw,31.8484
+nmc_bank,setup_slack_ns,0.064405
+nmc_bank,synth_cells,24409
+nmc_bank,timed_endpoints,40016
+nmc_bank,wire_length_um,272962
 nmc_top,bench_fills_per_kcycle,1000
 nmc_top,bench_nodes_per_kcycle,4000
 nmc_top,bench_pop_latency_cycles,3
 nmc_top,bench_request_latency_cycles,8
-nmc_top,cell_area_um2,4305.28
+nmc_top,cell_area_um2,4302.38
 nmc_top,core_area_um2,126026
 nmc_top,die_area_um2,126332
-nmc_top,excepted_endpoints,6474
+nmc_top,excepted_endpoints,6544
 nmc_top,exceptions,24
-nmc_top,hold_slack_ns,0.015566
+nmc_top,hold_slack_ns,0.015535
 nmc_top,max_delays_ns,1
 nmc_top,period_ns,1
-nmc_top,power_mw,149.793
-nmc_top,setup_slack_ns,0.030397
-nmc_top,synth_cells,18376
-nmc_top,timed_endpoints,61364
-nmc_top,wire_length_um,525684
+nmc_top,power_mw,150.611
+nmc_top,setup_slack_ns,0.012313
+nmc_top,synth_cells,18513
+nmc_top,timed_endpoints,61540
+nmc_top,wire_length_um,516033
 nmc_top_eco,bench_fills_per_kcycle,1000
 nmc_top_eco,bench_nodes_per_kcycle,4000
 nmc_top_eco,bench_pop_latency_cycles,3

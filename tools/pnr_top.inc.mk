@@ -59,7 +59,7 @@ $(eval $(call top_stage,6_cts,$(TOP_DIR)/5_place_detail.odb $(BUILD)/nmc_bank/in
 $(eval $(call top_stage,7_route,$(TOP_DIR)/6_cts.odb,flow/lib/route.tcl))
 $(eval $(call top_stage,8_final,$(TOP_DIR)/7_route.odb,flow/lib/final.tcl))
 $(eval $(call top_stage,9_eco,$(TOP_DIR)/8_final.odb $(BUILD)/nmc_bank/insertion.txt $(TOP_DIR)/arrivals/arrivals.txt,flow/nmc_top/eco.tcl,\
-    flow/nmc_top/clock_trim.tcl flow/nmc_top/hold_trim.tcl))
+    flow/nmc_top/clock_trim.tcl flow/nmc_top/ring_trim.tcl flow/nmc_top/hold_trim.tcl))
 
 # The banks' cells come from the bank's own GDS. The spill SRAMs have no
 # layout in the kit and stay empty. The stream is redone when the content of

@@ -20,7 +20,7 @@ nmc_top,bench_fills_per_kcycle,1000
 nmc_top,bench_nodes_per_kcycle,4000
 nmc_top,bench_pop_latency_cycles,3
 nmc_top,bench_request_latency_cycles,8
-nmc_top,cell_area_um2,4302.38
+nmc_top,cell_area_um2,4297.89
 nmc_top,core_area_um2,126026
 nmc_top,die_area_um2,126332
 nmc_top,excepted_endpoints,6544
@@ -28,11 +28,11 @@ nmc_top,exceptions,24
 nmc_top,hold_slack_ns,0.015535
 nmc_top,max_delays_ns,1
 nmc_top,period_ns,1
-nmc_top,power_mw,150.611
-nmc_top,setup_slack_ns,0.012313
+nmc_top,power_mw,150.608
+nmc_top,setup_slack_ns,0.011499
 nmc_top,synth_cells,18513
 nmc_top,timed_endpoints,61540
-nmc_top,wire_length_um,516033
+nmc_top,wire_length_um,515951
 nmc_top_eco,bench_fills_per_kcycle,1000
 nmc_top_eco,bench_nodes_per_kcycle,4000
 nmc_top_eco,bench_pop_latency_cycles,3

@@ -160,11 +160,14 @@ $(TARGETS_OUT)/nmc_bank/flat_%.result: targets-views FORCE
 
 .PRECIOUS: $(TARGETS_OUT)/nmc_bank/flat_%.result
 
-# Setup at SS, hold at SS and FF
+# Setup at SS, hold at SS and FF. Outside shift the scan links between the
+# banks take their bound in the flat form as well.
+flat_sdc = constraints/nmc_top/$(1).sdc $(if $(filter shift,$(1)),,constraints/nmc_top/scan_held_flat.sdc)
+
 $(TARGETS_OUT)/nmc_top/flat_%.result: $(TARGETS_OUT)/nmc_bank/flat_%.result targets-views FORCE
 	@rm -f $@
 	@$(call targets_flat_env,$(word 1,$(subst _, ,$*))) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
-	    FLAT_SDC=constraints/nmc_top/$(word 2,$(subst _, ,$*)).sdc \
+	    FLAT_SDC="$(call flat_sdc,$(word 2,$(subst _, ,$*)))" \
 	    FLAT_CHECKS="$(if $(filter SS_%,$*),setup hold,hold)" \
 	    FLAT_ALONE=$(TARGETS_OUT)/nmc_bank/flat_$*.txt FLAT_OUT=$(@:.result=.txt) \
 	    $(STA_RUN) scripts/flat_timing.tcl > $(@:.result=.log) 2>&1; \

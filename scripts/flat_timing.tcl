@@ -184,7 +184,7 @@ set spef_files {}
 foreach {path file} $spefs {
     lappend spef_files $file
 }
-readable [concat $netlists $spef_files [list $sdc_file]]
+readable [concat $netlists $spef_files $sdc_file]
 
 # -----------------------------------------------------------------------------
 # Design
@@ -224,10 +224,12 @@ foreach {path file} $spefs {
 # Port budgets count from the mean register arrival of the built tree,
 # which the SDC measures only when told that the tree exists.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc_file} message]} {
-    result FAIL read "[file tail $sdc_file]:unparsed" parsed
-    puts $message
-    finish
+foreach file $sdc_file {
+    if {[catch {read_sdc $file} message]} {
+        result FAIL read "[file tail $file]:unparsed" parsed
+        puts $message
+        finish
+    }
 }
 set_propagated_clock [all_clocks]
 

@@ -90,7 +90,7 @@ The findings are listed in the following table.
        domains clear on one decision (specification 4). The answering side
        follows the other side's toggle while in reset (see DR11).
      - reset_ring, reset_clk, reset_overlap
-     - planned: reset_overlap
+     - passed: reset_overlap on the RTL (sign-off bench) and the final netlists (make gatesim-extra), run signoff_clean_07
    * - DR5
      - A fill of node X is accepted at cycle 100 and written at 103. A
        request for X accepted at 101 joins an entry whose read issued at 101
@@ -278,7 +278,7 @@ The findings are listed in the following table.
        takes, at the bank start after the drain (interface document 7.2,
        specification 11.1).
      - patched testbench runs spill_hash and block_start_hash
-     - planned: block_start_hash
+     - passed: block_start_hash and spill_hash on the RTL (sign-off bench) and the final netlists (make gatesim-extra), run signoff_clean_07
    * - DR22
      - Three rules decide whether a start is ignored (written while busy,
        arriving while busy, ``STATUS`` bit 1 set), and they disagree near
@@ -287,7 +287,7 @@ The findings are listed in the following table.
      - One rule, decided in the clk domain. Software writes a start only while
        bit 1 is low (interface document 7.2, specification 2.6).
      - patched testbench run spill_start
-     - passed: spill_start on the patched RTL and the ECO netlist, run spill_eco_02
+     - passed: spill_start on the patched RTL and the ECO netlist, run spill_eco_02; on the release 1.5 RTL and final netlists, run signoff_clean_07
    * - DR23
      - ``STATUS`` bits have no stated set and clear points, and busy, done
        and the acknowledge cross on separate synchronizers, so software can
@@ -297,7 +297,7 @@ The findings are listed in the following table.
        one ``ring_clk`` cycle between bits and when the result is stable
        (interface document 7.2).
      - patched testbench runs spill_bist and spill_start
-     - passed: spill_bist and spill_start on the patched RTL and the ECO netlist, run spill_eco_02
+     - passed: spill_bist and spill_start on the patched RTL and the ECO netlist, run spill_eco_02; on the release 1.5 RTL and final netlists, run signoff_clean_07
    * - DR24
      - No rule protects a live ray's spill entries, which a spill BIST
        empties, and the time the spill ports stay closed is not given.
@@ -306,7 +306,7 @@ The findings are listed in the following table.
        stated, and the closed time given as about 5,130 cycles plus the drain
        (interface document 8.2, specification 2.6).
      - patched testbench run spill_bist
-     - passed: spill_bist on the patched RTL and the ECO netlist, run spill_eco_02
+     - passed: spill_bist on the patched RTL and the ECO netlist, run spill_eco_02; on the release 1.5 RTL and final netlists, run signoff_clean_07
    * - DR25
      - The reset table keeps node data across ``rst_n`` alone, which is false
        after an abandoned whole-block BIST.
@@ -314,7 +314,7 @@ The findings are listed in the following table.
      - The row says that an abandoned whole-block BIST leaves nodes to be
        filled again and an abandoned spill BIST leaves them as they were.
      - patched testbench run spill_reset
-     - passed: spill_reset on the patched RTL and the ECO netlist, run spill_eco_02
+     - passed: spill_reset on the patched RTL and the ECO netlist, run spill_eco_02; on the release 1.5 RTL and final netlists, run signoff_clean_07
    * - DR26
      - A new flop stitched next to any flop of its clock can split a
        synchronizer's stages or a ring-to-clk link, and it changes the chain
@@ -326,7 +326,7 @@ The findings are listed in the following table.
        the ECO database and the balance is checked again (specification
        11.2).
      - scan shift simulation and floorplan check on the ECO top
-     - passed: scan shift simulation of the ECO netlists, and the floorplan check with 621 to 623 flops a top segment (0.3%), run spill_eco_02
+     - passed: scan shift simulation of the ECO netlists, and the floorplan check with 621 to 623 flops a top segment (0.3%), run spill_eco_02; release 1.5 lays the top out anew and stitches its chains by the flow, and the same checks pass with 624 to 625 flops a segment (0.2%), run signoff_clean_07
    * - DR27
      - The plan does not say how the new flops are clocked, whether an added
        clock load moves port registers, or which hold floors the ECO's
@@ -336,7 +336,7 @@ The findings are listed in the following table.
        on a database extracted as the sign-off extracts it, to +12 ps at FF
        and +20 ps at SS (specification 11.2). Port registers are not moved.
      - ECO sign-off configuration (timing, clocks), flat skew check
-     - passed: ECO sign-off slack and clocks, hold +14.4 ps at FF and +38.1 ps at SS, flat skew check, run spill_eco_02
+     - passed: ECO sign-off slack and clocks, hold +14.4 ps at FF and +38.1 ps at SS, flat skew check, run spill_eco_02; release 1.5 has no ECO of a routed database, and its top passes the sign-off's slack and clocks and the flat skew check, run signoff_clean_07
    * - DR28
      - The new held bit from ``ring_clk`` to ``clk`` has no stated bound; a
        late bit read as 0 would turn a spill start into a whole-block one.
@@ -345,14 +345,14 @@ The findings are listed in the following table.
        synchronized toggle and under the same 1 ns bound (specification
        11.1).
      - ECO sign-off configuration (crossings, timing)
-     - passed: ECO sign-off crossings and slack, run spill_eco_02
+     - passed: ECO sign-off crossings and slack, run spill_eco_02; release 1.5 sign-off crossings and slack, run signoff_clean_07
    * - DR29
      - The targets table has no row for the spill BIST under traffic or on
        the final netlists.
      - medium
      - Row added (specification 10).
      - patched testbench on the ECO netlist (gate simulation)
-     - passed: the patched testbench on the ECO netlist (make eco-gatesim), run spill_eco_02
+     - passed: the patched testbench on the ECO netlist (make eco-gatesim), run spill_eco_02; the extra runs on the release 1.5 final netlists (make gatesim-extra), run signoff_clean_07
    * - DR30
      - ``BIST_CTRL`` bits 15:2 and the values 0 to 3 are not all defined, and
        the effect of a write of 2 on the hash is only implied.
@@ -360,7 +360,7 @@ The findings are listed in the following table.
      - Bits 15:2 are ignored, and a table gives each value of bits 1:0 with its
        effect (interface document 7.2).
      - patched testbench run spill_hash
-     - passed: spill_hash on the patched RTL and the ECO netlist, run spill_eco_02
+     - passed: spill_hash on the patched RTL and the ECO netlist, run spill_eco_02; on the release 1.5 RTL and final netlists, run signoff_clean_07
    * - DR31
      - ``rst_n`` alone drops a ``HASH_MASK`` transfer and ``ring_rst_n``
        follows 1 ns after ``rst_n`` rises. The clk domain sees no overlap, so
@@ -372,7 +372,7 @@ The findings are listed in the following table.
        ``rst_n`` alone dropped a ``HASH_MASK`` transfer (interface document
        7.4 and 9).
      - testbench run reset_overlap
-     - planned: reset_overlap
+     - passed: reset_overlap, run signoff_clean_07
    * - DR32
      - ``rst_n`` drops an ``ERR_INJECT`` write of 3 over 0. ``STATUS`` bit 0
        clears when the acknowledge returns, two ``ring_clk`` cycles before
@@ -383,7 +383,7 @@ The findings are listed in the following table.
        answered value, and writes while it is high are ignored (interface
        document 7.4, specification 11.3).
      - testbench run inject_ring_reset
-     - planned: inject_ring_reset
+     - passed: inject_ring_reset, which fails on the RTL before the change, run signoff_clean_07
    * - DR33
      - ``ring_rst_n`` for 150 ns and a short ``rst_n`` inside it: the top
        takes the power-up reset and clears ``HASH_MASK`` while the banks keep
@@ -394,7 +394,7 @@ The findings are listed in the following table.
        software has read ``HASH_MASK`` and, where it changed, written it
        while idle and filled every node again (interface document 9).
      - testbench run reset_overlap, which refills after each point
-     - planned: reset_overlap
+     - passed: reset_overlap, run signoff_clean_07
    * - DR34
      - After a short overlap one bank's ring node is held in reset while the
        top's is not: a frame sent at once takes effect at the top and gets

@@ -776,43 +776,44 @@ banks by their views, passes with them (signoff_clean_05).
 5.3 Timing results
 ------------------
 
-The sign-off slacks of the layouts of releases 1.3 and 1.4 are given in the
-following table, as the worst over the modes named. They are estimates,
-because the SRAM paths are timed on the SRAMs' typical-only views with a 10%
-derate. Section 9 lists the full reports.
+The sign-off slacks of the release 1.5 layouts are given in the following
+table, as the worst over the modes named, beside those of the release 1.3
+top. They are estimates, because the SRAM paths are timed on the SRAMs'
+typical-only views with a 10% derate. Section 9 lists the full reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``nmc_bank``
+     - ``nmc_top``
      - ``nmc_top``, release 1.3
-     - ``nmc_top``, release 1.4
    * - Setup at SS, func, capture and mbist
-     - +53.4 ps
+     - +64.4 ps
+     - +11.5 ps
      - +30.4 ps
-     - +29.2 ps
    * - Setup at SS, shift
-     - +53.4 ps or more
+     - +602.4 ps
+     - +211.9 ps
      - +206.3 ps
-     - +211.2 ps
    * - Hold at SS, every mode
-     - +38.9 ps
+     - +26.6 ps
+     - +24.7 ps
      - +37.8 ps
-     - +38.1 ps
    * - Hold at FF, every mode
-     - +12.1 ps
+     - +8.0 ps
+     - +15.5 ps
      - +15.6 ps
-     - +15.6 ps, +14.4 ps in shift
    * - Flat setup at SS and hold at FF
      - part of the top's figures
+     - +38.6 ps and +13.9 ps (+6.7 ps at SS)
      - +23.0 ps and +12.1 ps
-     - +23.3 ps and +12.1 ps
 
-The figures come from run nmc_bank-13 for the bank, which the bank's
-sign-off in run record signoff_clean_05 repeats, from the whole runs of
-run record signoff_clean_05 for the release 1.3 top, and from run record
-spill_eco_02 for the release 1.4 top.
+The release 1.5 figures come from the whole runs of run record
+signoff_clean_07, and the release 1.3 ones from signoff_clean_05. The
+worst setup path of the top runs from ``fill_valid`` into the enable of a
+clock gate of the fill skid buffer, and the bank's worst hold at FF from
+``lane_node[4]`` into the pending table's node register.
 
 6 Power grid, bumps and keep-out
 ================================
@@ -1250,6 +1251,10 @@ handoff_05. The layouts of release 1.5 are such a rebuild of both levels.
    * - Clock trim behind the top's ``clk`` multiplexer
      - The flat arrivals of the routed top, read before its ECO stage
        (section 3.1)
+   * - Ring-clock delay buffers ahead of the top's ``ring_clk``
+       multiplexer
+     - The shift arrivals of the top's registers in its ECO stage, three of
+       seven in release 1.5 (run nmc_top_eco_09)
    * - Order of the top's chain segments
      - The clock tree of the top (section 7.1)
    * - Static drop

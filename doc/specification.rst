@@ -285,6 +285,15 @@ wire slow the edge (runs nmc_top_eco_02 and nmc_top_clock_04). The count
 therefore follows the flat reading and is set again by every rebuild of
 either level.
 
+The clock stage delays the top's ring-clock registers behind their
+multiplexer in the same way, until they meet the banks' ring-clock
+registers. In shift that multiplexer passes ``shift_clk_top``, so the
+delay would also put the top's ring-clock registers behind its ``clk``
+registers. The ECO stage therefore moves buffers of that chain to the
+multiplexer's functional input, where they keep their delay in func and
+drop it in shift, for as long as each move brings the two register groups
+nearer in shift (run nmc_top_eco_09).
+
 3.4 Port registers
 ------------------
 
@@ -724,8 +733,8 @@ endpoint under 19 ps then gets a hold cell, in three rounds on a new
 extraction each. Sign-off's own extraction read the hold of some endpoints
 up to 3.5 ps below this one, so the floor lies 4 ps above the 15 ps that
 the top is to keep at FF. In shift the ring-clock tree launches into the
-``clk`` tree, which starts 50 to 70 ps later behind its own multiplexer.
-Over such long clock paths sign-off read up to 10 ps less hold than the
+``clk`` tree, which starts behind its own multiplexer. Over such long
+clock paths sign-off read up to 10 ps less hold than the
 ECO's extraction (run nmc_top_clock_05), so those endpoints keep 12 ps more
 (run nmc_top_clock_04).
 

@@ -310,6 +310,14 @@ are named. Hold is the worst of the slow and fast corners.
      - 319.7 um2 of hold cells
      - 1,627 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router)
+   * - `nmc_top_eco_09 <nmc_top_eco_09.rst>`_
+     - ring-clock register delay moved ahead of the multiplexer in the ECO
+       stage; flat skew of shift_clk_top 65.6 ps at SS
+     - +11.5 (sign-off)
+     - +15.5 (sign-off)
+     - 8.18% of cell area
+     - 1,627 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
 
 The top's figures come from ``make route-nmc_top final-nmc_top
 gds-nmc_top`` with 8 threads, which runs every stage up to ``9_eco`` and
@@ -350,4 +358,6 @@ Record                                              Contents
 `handoff_06 <handoff_06.rst>`_                      make handoff of release 1.4
 `signoff_clean_06 <signoff_clean_06.rst>`_          make signoff from a clean checkout, release 1.4
 `release_05 <release_05.rst>`_                      Release bars of the three configurations, 1.4
+`signoff_clean_07 <signoff_clean_07.rst>`_          Sign-off of release 1.5, clean rebuild
+`handoff_07 <handoff_07.rst>`_                      make handoff of release 1.5
 ==================================================  ============================================
